@@ -1,0 +1,181 @@
+Dugong-TAE interface
+====================
+
+This is what the engine shows at its ports and registers. The rules of the engine's function (trace,
+margin, statistics, gradients and update) are in the specification. Widths are for EQ_TAPS = 10.
+
+Ports
+-----
+
+=============  ====  =====  ==========  ============  ===============================================
+port           dir   width  clock       edge          meaning
+=============  ====  =====  ==========  ============  ===============================================
+clk_ch         in    1                  north, mid    channel clock, 1.0625 GHz
+scan_clk       in    1                  north, mid    scan shift clock, 100 MHz
+test_mode      in    1                  north         1 in shift mode, static
+scan_en        in    1                  north         1 in shift mode, static
+scan_in        in    16     scan_clk    north         chain inputs, chain 15 is the hclk domain
+scan_out       out   16     scan_clk    north         chain outputs
+det_valid      in    1      clk_ch      east, upper   decisions belong to a sector
+det_dec        in    2      clk_ch      east, upper   final decisions of one step, [0] older
+det_surv       in    32     clk_ch      east, upper   survivor word, two bits a state
+det_best       in    4      clk_ch      east, upper   best state of the ACS
+det_tgt        out   32     clk_ch      east, upper   target taps {g4, g3, g2, g1}, 8-bit signed each
+eq_raw0        in    16     clk_ch      west, upper   reader 0 raw samples, [7:0] older
+eq_raw1        in    16     clk_ch      west, upper   reader 1 raw samples, [7:0] older
+eq_y           in    16     clk_ch      west, upper   equalized samples, [7:0] older
+eq_coef        out   200    clk_ch      west, lower   equalizer taps, 10-bit signed each
+rst_ch_n       in    1      async       south, west   clk_ch reset, active low
+sec_gate       in    1      clk_ch      south, west   sector window for the samples
+sec_strobe     in    1      clk_ch      south, west   load the adapted coefficients
+hclk           in    1                  south, east   bus clock, 250 MHz
+hresetn        in    1      hclk        south, east   bus reset, active low, synchronous deassertion
+hsel           in    1      hclk        south, east   AHB-Lite
+haddr          in    12     hclk        south, east   AHB-Lite
+htrans         in    2      hclk        south, east   AHB-Lite
+hwrite         in    1      hclk        south, east   AHB-Lite
+hsize          in    3      hclk        south, east   AHB-Lite
+hburst         in    3      hclk        south, east   AHB-Lite, not used
+hprot          in    4      hclk        south, east   AHB-Lite, not used
+hwdata         in    32     hclk        south, east   AHB-Lite
+hready         in    1      hclk        south, east   AHB-Lite
+hrdata         out   32     hclk        south, east   AHB-Lite
+hreadyout      out   1      hclk        south, east   AHB-Lite
+hresp          out   1      hclk        south, east   AHB-Lite
+=============  ====  =====  ==========  ============  ===============================================
+
+``eq_coef[10*n+9:10*n]`` holds coefficient index n (reader 0 taps, then reader 1 taps).
+``det_tgt[8*i-1:8*(i-1)]`` holds g_i.
+
+The pairing of decisions, survivor words and samples is given by ALIGN_DELAY and SURV_DELAY, as the
+specification says. ``det_best`` is delayed with the survivor word and compared with the ML state that the
+decisions give; the mismatches of in-sector steps are counted (DIAG_READ).
+
+Bus transfers
+-------------
+
+The slave takes 32-bit transfers (HSIZE = 2) to word addresses. Every transfer completes with no wait
+state, except a write to a configuration register while a push is in flight, which waits until the push's
+acknowledge returns (a few hclk cycles while clk_ch runs). The ERROR response takes two cycles as AHB-Lite
+requires. These transfers get ERROR and change nothing:
+
+* an address that the map does not hold, or HSIZE other than 2,
+* a write to a read-only register,
+* a MAINT_CMD write while STATUS.maint_busy is set, while STATUS.ch_ready is clear, or with an op that the
+  table does not hold.
+
+HBURST and HPROT are ignored. Reads have no side effects.
+
+Registers
+---------
+
+==========  =============  ======  ==============================================  ============
+offset      name           access  fields                                          reset
+==========  =============  ======  ==============================================  ============
+0x000       ID             RO      [31:8] 0x7AE000, [7:0] EQ_TAPS                  0x7AE0000A
+0x004       CTRL           RW      [0] adapt_eq, [1] adapt_tgt, [2] stats_freeze   0x00000003
+0x008       STATUS         RO      see below                                       0x00000000
+0x00C       ALIGN_DELAY    RW      [8:0] A, steps                                  64
+0x010       SURV_DELAY     RW      [8:0] D, steps                                  32
+0x014       THRESH         RW      [11:0] THR_SMALL, [27:16] THR_GRAD, signed      0x02000100
+0x018       STEP           RW      [4:0] EQ_SHIFT, [12:8] TGT_SHIFT                0x00000C0C
+0x01C       TGT_MAIN       RW      [7:0] g0, signed                                0x00000020
+0x020       MAINT_CMD      RW      [3:0] op, [16:8] index; a write starts it       0x00000000
+0x024       MAINT_WDATA    RW      [9:0] data for SHADOW_WRITE                     0x00000000
+0x028       MAINT_RDATA0   RO      result, low word                                0x00000000
+0x02C       MAINT_RDATA1   RO      result, high word                               0x00000000
+==========  =============  ======  ==============================================  ============
+
+Unused bits read as 0 and ignore writes. CTRL, ALIGN_DELAY, SURV_DELAY, THRESH, STEP and TGT_MAIN are the
+configuration. A write to any of them starts a push of the whole configuration to clk_ch, and the value
+takes effect there a few clk_ch cycles later. Software changes the configuration between sectors.
+
+==========  ================  =================================================================
+bit         name              meaning
+==========  ================  =================================================================
+0           ch_ready          clk_ch is out of reset and holds the register file's configuration
+1           push_busy         a configuration push is in flight
+2           maint_busy        a maintenance command is in flight
+3           maint_done        the last command completed; RDATA holds its result
+4           maint_aborted     the last command was ended by a clk_ch reset and had no effect
+5           shadow_complete   the shadow set is complete and waits for a strobe
+6           strobe_miss       a strobe found the shadow set incomplete (sticky)
+7           grad_overrun      an event arrived while the update ran (sticky)
+8           ch_reset          clk_ch is in reset, as seen from hclk
+==========  ================  =================================================================
+
+Bits 5 to 8 pass two-flop synchronizers, so they lag clk_ch by up to three hclk cycles.
+A new MAINT_CMD clears maint_done and maint_aborted.
+
+Maintenance commands
+--------------------
+
+Software writes MAINT_CMD, polls STATUS until maint_busy is clear, and reads the result. No bus transfer
+waits on the engine's event traffic.
+
+====  ================  =======================  ============================================================
+op    name              index                    effect and result
+====  ================  =======================  ============================================================
+1     STATS_READ        context {type, pattern}  RDATA1:RDATA0 = the 64-bit entry after every earlier event
+2     STATS_CLEAR       context                  the entry becomes 0
+3     STATS_CLEAR_ALL   ignored                  all 512 entries become 0
+4     COEF_READ         coefficient index        RDATA0 = applied value, RDATA1 = shadow value, sign-extended
+5     SHADOW_WRITE      coefficient index        shadow = MAINT_WDATA (low 10 or 8 bits); clears the complete mark
+6     SHADOW_COMMIT     ignored                  marks the shadow set complete
+7     FLAGS_CLEAR       ignored                  clears strobe_miss, grad_overrun and the mismatch count
+8     DIAG_READ         ignored                  RDATA0 = best-state mismatches of in-sector steps (16-bit,
+                                                 saturating), RDATA1 = updates completed (16-bit, wrapping)
+====  ================  =======================  ============================================================
+
+Coefficient indices are those of the specification (0 to 2 EQ_TAPS + 3). An index beyond them reads 0 and
+writes nothing. A statistics command waits in clk_ch for a free cycle of its bank: at once while the bank has
+no event or the statistics are frozen, else at the bank's next cycle without an event.
+
+Collisions
+----------
+
+==================================================  ================================================================
+requests that meet                                  outcome
+==================================================  ================================================================
+STATS_READ and events on the same context           the result counts every event that reached the bank before the
+                                                    slot, and none after it
+STATS_CLEAR and events on the same context          events before the slot are lost with the clear; events after it
+                                                    count from zero
+two events on one context in consecutive cycles     both count (forwarding)
+SHADOW_WRITE or SHADOW_COMMIT during an update      the command waits until the update has finished, then acts; a
+                                                    write then overwrites the update's value and clears the mark
+strobe during an update                             the set is incomplete: nothing loads and strobe_miss is set
+strobe with the set incomplete                      nothing loads and strobe_miss is set
+strobe while the regions are closed                 the strobe opens the update gate itself and loads normally
+in-sector event during an update                    not accumulated; grad_overrun is set
+configuration write during a push                   the write waits (HREADYOUT low) until the push is acknowledged,
+                                                    then lands and starts another push
+MAINT_CMD write while a command is in flight        ERROR; the command in flight is not disturbed
+MAINT_CMD write while clk_ch is in reset or not     ERROR
+yet configured (ch_ready clear)
+maintenance command pending when rst_ch_n falls     completes with maint_aborted set and no effect
+maintenance command pending when hresetn falls      cancelled in clk_ch; hclk takes no acknowledge until clk_ch
+                                                    reports idle
+configuration or register read during any reset     reads return the register file's values
+of clk_ch
+==================================================  ================================================================
+
+SRAM behaviour
+--------------
+
+The macros are clocked by their region's gated clock and make at most one access a cycle (single-port)
+or one read and one write (the statistics' two-port register file).
+
+=====================  =================================================================================
+macro                  behaviour used by the design and by its own simulation model
+=====================  =================================================================================
+fakeram7_256x32        ce_in high: we_in high writes wd_in to addr_in, else reads addr_in; rd_out holds
+fakeram_256x64         the read word from the edge after the read until the next read. A write does not
+                       change rd_out.
+fakeregfile_128x64     ren_in high reads raddr_in at the rclk edge; wen_in high writes wdata_in bits
+                       where wmask_in is 1 at the wclk edge. A read and a write of the same entry at the
+                       same edge return the old word.
+=====================  =================================================================================
+
+The kit's own behavioural models do not match this (the register file's has one port, and the RAMs OR each
+write into the old word), so simulation uses the project's models.

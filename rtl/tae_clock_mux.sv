@@ -1,0 +1,23 @@
+module tae_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic sel_test,
+  output logic clk_out
+);
+
+  logic sel_func;
+
+  INVx2_ASAP7_75t_L u_inv (
+    .A(sel_test),
+    .Y(sel_func)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(clk_func),
+    .A2(sel_func),
+    .B1(clk_test),
+    .B2(sel_test),
+    .Y (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+module tae_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_n;
+
+  // two kit flops with inverted outputs, so q follows d
+  DFFHQNx1_ASAP7_75t_L u_stage1 (
+    .CLK(clk),
+    .D  (d),
+    .QN (stage1_n)
+  );
+
+  DFFHQNx1_ASAP7_75t_L u_stage2 (
+    .CLK(clk),
+    .D  (stage1_n),
+    .QN (q)
+  );
+
+endmodule
