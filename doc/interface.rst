@@ -55,8 +55,9 @@ Bus transfers
 -------------
 
 The slave takes 32-bit transfers (HSIZE = 2) to word addresses. Every transfer completes with no wait
-state, except a write to a configuration register while a push is in flight, which waits until the push's
-acknowledge returns (a few hclk cycles while clk_ch runs). The ERROR response takes two cycles as AHB-Lite
+state, with two exceptions. A write to a configuration register while a push is in flight waits until the
+push's acknowledge returns (a few hclk cycles while clk_ch runs). A MAINT_CMD write always takes one wait
+state, because its op arrives on HWDATA in the data phase and the answer (OKAY or ERROR) is registered. The ERROR response takes two cycles as AHB-Lite
 requires. These transfers get ERROR and change nothing:
 
 * an address that the map does not hold, or HSIZE other than 2,
@@ -96,8 +97,9 @@ bit         name              meaning
 0           ch_ready          clk_ch is out of reset and holds the register file's configuration
 1           push_busy         a configuration push is in flight
 2           maint_busy        a maintenance command is in flight
-3           maint_done        the last command completed; RDATA holds its result
-4           maint_aborted     the last command was ended by a clk_ch reset and had no effect
+3           maint_done        the last command completed and was not aborted; RDATA holds its result
+4           maint_aborted     the last command was cut off by a clk_ch reset and had no effect; its RDATA
+                              reads 0 (a command that had completed before the reset keeps its result)
 5           shadow_complete   the shadow set is complete and waits for a strobe
 6           strobe_miss       a strobe found the shadow set incomplete (sticky)
 7           grad_overrun      an event arrived while the update ran (sticky)

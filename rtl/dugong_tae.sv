@@ -231,7 +231,9 @@ module dugong_tae #(
   );
 
   // control group
-  tae_ctrl u_ctrl (
+  tae_ctrl #(
+    .EQ_TAPS(EQ_TAPS)
+  ) u_ctrl (
     .clk                (clk_tree),
     .rst_ch_n           (rst_ch_n),
     .sec_gate           (sec_gate),
