@@ -1,0 +1,77 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+include tools/flow.mk
+
+B := $(FLOW_BUILD)
+
+DESIGN_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+export DESIGN_TOP RTL_FILES
+
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+.PHONY: synth floorplan place pictures ci-flow check-place cts route finish signoff clean-flow
+.DELETE_ON_ERROR:
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+place: $(B)/3_3_place_dp.odb
+pictures: $(B)/floorplan.png $(B)/place.png
+
+$(B)/.dirs:
+	mkdir -p $(B) $(FLOW_REPORTS) $(FLOW_LOGS)
+	touch $@
+
+# synthesis
+$(B)/1_synth.v: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(B)/.dirs
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(FLOW_LOGS)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# floorplan: outline, then macros and pins from its geometry, then taps, scan flops and grid
+$(B)/2_1_outline.odb: $(B)/1_synth.v flow/libs.tcl flow/outline.tcl
+	rm -f $(FLOW_LOGS)/2_1_outline.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/2_1_outline.log flow/outline.tcl
+
+$(B)/2_2_macros.tcl: $(B)/2_1_outline.odb flow/macros.py
+	python3 flow/macros.py $(B)/2_1_outline.json $@ $(B)/2_2_macros.json
+
+$(B)/2_3_pins.tcl: $(B)/2_2_macros.tcl flow/pins.py
+	python3 flow/pins.py $(B)/2_1_outline.json $(B)/2_2_macros.json $@
+
+$(B)/2_floorplan.odb: $(B)/2_2_macros.tcl $(B)/2_3_pins.tcl flow/libs.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+	rm -f $(FLOW_LOGS)/2_floorplan.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl
+
+# placement: a first placement orders the chains, then timing-driven global and detailed placement
+$(B)/3_2_place_gp.odb: $(B)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(SDC_FUNC)
+	rm -f $(FLOW_LOGS)/3_2_place_gp.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/3_2_place_gp.log flow/place.tcl
+
+$(B)/3_3_place_dp.odb: $(B)/3_2_place_gp.odb flow/libs.tcl flow/detail_place.tcl flow/report_timing.tcl
+	rm -f $(FLOW_LOGS)/3_3_place_dp.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_dp.log flow/detail_place.tcl
+
+# pictures from the DEF of each stage
+$(B)/floorplan.png: $(B)/2_floorplan.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/2_floorplan.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/floorplan_picture.log 2>&1
+
+$(B)/place.png: $(B)/3_3_place_dp.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/3_3_place_dp.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/place_picture.log 2>&1
+
+# the flow through global placement, held to both modes' constraints, the grid and the floorplan
+ci-flow: $(B)/3_2_place_gp.odb
+	rm -f $(FLOW_LOGS)/ci_checks_func.log $(FLOW_LOGS)/ci_checks_shift.log
+	CHECK_DB=$< CHECK_SDC=$(SDC_FUNC) CHECK_MODE=func $(PNR_CHECK_RUN) -log $(FLOW_LOGS)/ci_checks_func.log $(PNR_CHECK_HOOK)
+	CHECK_DB=$< CHECK_SDC=$(SDC_SHIFT) CHECK_MODE=shift $(PNR_CHECK_RUN) -log $(FLOW_LOGS)/ci_checks_shift.log $(PNR_CHECK_HOOK)
+	python3 flow/check_floorplan.py $(B)/3_2_place_gp.def
+
+check-place: $(B)/3_3_place_dp.odb
+	python3 flow/check_floorplan.py $(B)/3_3_place_dp.def
+
+cts route finish signoff:
+	@echo "$@: this stage is not part of the flow yet" >&2; exit 1
+
+clean-flow:
+	rm -f $(B)/[0-9]_* $(B)/*.png $(B)/.dirs
+	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
