@@ -109,6 +109,7 @@ module tae_ahb #(
   logic        resync;
   logic        resync_push;
   logic        ch_ready;
+  logic        ch_usable;
   logic [3:0]  idle_count;
   logic        push_start;
   logic        push_next;
@@ -171,7 +172,10 @@ module tae_ahb #(
   // The op only arrives with HWDATA, so a MAINT_CMD write takes one wait state to decide
   // between OKAY and ERROR. A path from HWDATA to HRESP would not fit the bus budgets.
   assign cmd_op_valid = hwdata[3:0] != 4'd0 && hwdata[3:0] <= 4'd8;
-  assign cmd_allowed = cmd_op_valid && !maint_busy && ch_ready;
+  assign cmd_allowed = cmd_op_valid && !maint_busy && ch_usable;
+
+  // ch_ready falls one cycle after the synchronized reset, so the reset itself masks it
+  assign ch_usable = ch_ready && !ch_reset;
 
   // writes land at the end of the cycle that completes them
   assign land = data_state == DATA_WRITE && hreadyout;
@@ -382,7 +386,7 @@ module tae_ahb #(
 
   // read data
   assign status = {23'd0, ch_reset, grad_overrun, strobe_miss, shadow_complete, maint_aborted, maint_done,
-                   maint_busy, dirty | x_push_req | push_ack, ch_ready};
+                   maint_busy, dirty | x_push_req | push_ack, ch_usable};
 
   always_comb begin
     case (data_reg)
