@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, from the requirements and the plan alone, by working
+concrete cases through it. Each row gives the failing case, its severity, the fix that the specification
+now carries, and the bench run or layout run that covers it. Bench runs are ``+test=NAME`` of
+tb_dugong_tae; layout runs are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A statistics clear in the free cycle between an event's read and its write is overwritten by the
+       write-back; a readback then returns the value without the pending event; a bank hit every cycle
+       never serves software.
+     - serious
+     - Readback and clear are slots of the bank's read-modify-write pipeline with the same compare and
+       forwarding; bus access is posted and polled; a busy bank serves at its next free cycle or while frozen.
+     - stats_rmw (prefix and suffix checks against the model's events), workload (exact final entries)
+   * - R2
+     - The update starts at the fall of sec_gate while up to A steps are still in the pipeline, so taps see
+       different events; a strobe in a short gap copies half-written shadows.
+     - serious
+     - The in-sector flag travels with every step; the update starts when it falls at the gradient
+       array's output; the shadow set is marked complete; an incomplete set is never loaded.
+     - gaps, workload (coefficients after every strobe against the model)
+   * - R3
+     - With all gates closed, the sec_gate and strobe registers are never clocked and no request is served.
+     - serious
+     - An ungated control group holds the sec_* registers, reset registers, tail counter, enables and the
+       clk_ch ends of the crossings; requests open their region's gate.
+     - idle_ahb, gaps
+   * - R4
+     - Regions behind closed gates never see a synchronous reset, or lose it on the edge where the gate
+       closes.
+     - serious
+     - Each region's reset is an input of its gate enable, so the region sees the reset and one edge after it.
+     - reset_ch, the four-state reset check
+   * - R5
+     - A clk_ch reset completes a pending maintenance request with stale data, or replays it after reset;
+       the configuration is lost.
+     - serious
+     - The clk_ch end follows the synchronized request during reset and answers with the aborted flag; the
+       reset is held until hclk echoes it; the configuration is pushed again.
+     - reset_ch, reset_short
+   * - R6
+     - Transfers right after hresetn are accepted by a port still in reset.
+     - serious
+     - hresetn is timed as an hclk input and taken directly by every bus register.
+     - reset_h (access in the first cycle after hresetn)
+   * - R7
+     - The det_tgt output path fails with RVT cells or 170 ps of insertion.
+     - serious
+     - Detector-port group on an early LVT branch at about 130 ps; one register hop into it.
+     - first full layout pass, sign-off timing (output delay paths on det_tgt)
+   * - R8
+     - Port registers far from their clock's mean arrival fail the sign-off rule in some mode.
+     - serious
+     - Detector-port registers listed as clocked apart for pin timing; every other port register at the
+       regions' mean; the hclk tree matched in shift.
+     - first full layout pass, sign-off clocks check
+   * - R9
+     - The kit's macro models do not match their views.
+     - minor
+     - The project's own models from the LEF and Liberty pins.
+     - every bench run
+   * - R10
+     - Three stacked 42 um macros do not fit two thirds of the west edge.
+     - minor
+     - The column is sized as 126 um plus halos; pins beside it use M6.
+     - floorplan check script
+   * - R11
+     - Hold from the early detector group into the late regions needs about 140 ps at FF.
+     - minor
+     - Delay cells released for hold repair only.
+     - first full layout pass, hold at FF
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the update and extractor gates closed, a one-cycle strobe is captured but the load falls on an
+       edge that no region sees; holding it makes det_tgt late.
+     - serious
+     - The strobe opens the update gate itself; a control-group register delays the load by one edge; no
+       pipeline register before det_tgt (capture, enable, load, output: four edges). The extractor takes
+       the new target at the next sector's first step.
+     - idle_ahb (strobe with all gates closed), the det_tgt timing assertion
+   * - C2
+     - The delayed best state is the detector's early choice, so a trace started there follows a path the
+       detector rejected, mostly at low-margin events.
+     - serious
+     - The ML state comes from the last four final decisions; the delayed best state only feeds a mismatch
+       count.
+     - workload (the model traces from decisions; its stimulus has early choices that differ)
+   * - C3
+     - A strobe in a short gap changes the extractor's target while the previous sector's last steps are
+       still being rebuilt.
+     - serious
+     - The extractor latches the target when the next sector's first in-sector step reaches it.
+     - gaps
+   * - C4
+     - After hresetn alone an old maintenance acknowledge answers a new request, and the register file and
+       the engine hold different configurations.
+     - serious
+     - After hresetn the hclk end waits until clk_ch reports every handshake idle for 8 hclk cycles,
+       pushes the whole configuration, then sets ch_ready; clk_ch cancels a command whose request falls.
+     - reset_h
+   * - C5
+     - A clk_ch reset makes unfinished maintenance commands look done.
+     - serious
+     - The acknowledge carries an aborted flag, shown as STATUS.maint_aborted.
+     - reset_ch
+   * - C6
+     - The lead of sec_gate over the first sample is not stated, so the first steps and the first window
+       are lost when the gate opens with the data.
+     - serious
+     - sec_gate must rise at least 16 cycles before the first sample and fall at least 8 after the last.
+     - lead (exactly at the minimum lead)
