@@ -6,7 +6,27 @@ EQUIV_TOOL = eqcheck
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# four-state simulation with the bench's top module first, and a netlist without the cells' timing
+SIM_RUN = $(SIM_TOOL) sim --seed 1 --top
+SIM_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --seed 1 --top
+
 # checks at the end of the CI flow: a constraint that matches nothing stops the run, and the
 # tool's own closing checks are narrowed to clocking, since the cells are not yet legal
 PNR_CHECK_RUN = $(PNR_TOOL) --no-guess --allow STA-9764 -exit -no_splash -threads $(THREADS)
 PNR_CHECK_HOOK = tools/ci_checks_run.tcl
+
+# synthesis keeps its inner stages beside the netlist for the equivalence proof
+export SYNTH_STAGES = $(FLOW_BUILD)/1_synth_stages
+
+# equivalence of the stitched netlist after global placement with the RTL, in the functional mode.
+# The macros are compared at their pins. Glitches and crossings go unchecked, since several clocks
+# rule out the control check.
+export EQUIV_BUILD ?= build/eqcheck
+export EQUIV_WALL_S ?= 300
+export EQUIV_CLOCKS = clk_ch hclk scan_clk
+export EQUIV_CONSTANTS = scan_en=0 test_mode=0
+export EQUIV_REMOVED_PORTS = scan_out
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_BUILD)/3_2_place_gp.odb tools/eqcheck.sh tools/eqcheck_netlist.tcl
+	bash tools/eqcheck.sh

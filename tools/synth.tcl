@@ -41,7 +41,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # kit cells of the wrappers
 set_dont_touch [get_cells -hierarchical {*u_icg *u_mux *u_inv *u_stage1 *u_stage2}]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the stages guide the equivalence proof and do not change the netlist. The folder is emptied first,
+# because synthesis leaves the files of an earlier run in it.
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_results > $::env(FLOW_REPORTS)/1_synth_results.rpt
