@@ -12,7 +12,7 @@ export DESIGN_TOP RTL_FILES
 
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: synth floorplan place pictures ci-flow check-place cts route finish signoff clean-flow
+.PHONY: ci model-test bench synth floorplan place pictures ci-flow check-place early cts route finish signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -69,9 +69,35 @@ ci-flow: $(B)/3_2_place_gp.odb
 check-place: $(B)/3_3_place_dp.odb
 	python3 flow/check_floorplan.py $(B)/3_3_place_dp.def
 
-cts route finish signoff:
+# constraints and taps of the CI flow's placement, ahead of routing
+SIGNOFF_CONFIG ?= signoff/dugong_tae.toml
+SIGNOFF_EARLY ?= build/signoff_early
+SIGNOFF_BENCH ?= build/signoff_bench
+
+early: $(B)/3_2_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
+
+# continuous integration
+ci: model-test bench ci-flow eqcheck early
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH)
+
+# clock trees, then timing repair at both corners
+cts: $(B)/4_cts.odb
+
+$(B)/4_cts.odb: $(B)/3_3_place_dp.odb flow/corners.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC)
+	rm -f $(FLOW_LOGS)/4_cts.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+
+signoff:
 	@echo "$@: this stage is not part of the flow yet" >&2; exit 1
 
 clean-flow:
-	rm -f $(B)/[0-9]_* $(B)/*.png $(B)/.dirs
+	rm -rf $(B)/[0-9]_* $(B)/*.png $(B)/.dirs
 	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
+
+include checks/checks.mk

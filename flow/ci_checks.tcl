@@ -13,11 +13,15 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $report]
 set lines [split [read $channel] "\n"]
 close $channel
+# the reset synchronizer's first stage has only rst_ch_n, which is asynchronous and bounded by
+# set_max_delay, so the timer reports its D pin as unconstrained
+set bounded_ends [get_full_name [get_pins -hierarchical u_ctrl.u_sync_rst.u_stage1/D]]
 set open_ends {}
 foreach line $lines {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name] || [string match {\[WARNING*} $name]} continue
     if {$::env(CHECK_MODE) eq "func" && ([string match */SI $name] || [string match scan_out* $name])} continue
+    if {$name in $bounded_ends} continue
     lappend open_ends $name
 }
 if {[llength $open_ends]} {

@@ -20,3 +20,4 @@ report_stage 3_2_place_gp
 global_connect
 write_db $::env(FLOW_BUILD)/3_2_place_gp.odb
 write_def $::env(FLOW_BUILD)/3_2_place_gp.def
+write_verilog $::env(FLOW_BUILD)/3_2_place_gp.v
