@@ -356,6 +356,10 @@ bus interface and crossings     2,500
 total                           50,500
 ==============================  =======
 
+The first synthesis of the full RTL gave 44,699 cells at EQ_TAPS = 10, against 43,871 at 9 and 47,488
+at 11. Detailed placement at 10 holds 48,669 standard cells besides the tap cells, and 9 or 11 would
+place about 47,840 or 51,460, so EQ_TAPS is 10 (run record "First synthesis and EQ_TAPS").
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -409,6 +413,11 @@ Floorplan
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 54% utilization of cells and macros
 at first placement. Signals use M1 to M7, M8 and M9 carry power, and the block's supply pins are its M9
 straps.
+
+The synthesized cells take 6,514 um2, the scan flops add 543 um2 and the nine macros 3,581 um2, so 54%
+utilization asks for a core of 19,700 um2. At 1.5 to 1 on the row and site grid that is a core of
+114.048 x 172.800 um, and with a margin of 2.16 um a die of 118.368 x 177.120 um (20,965 um2). Detailed
+placement then reaches 55.9%, since placement adds port buffers and repair.
 
 =====================  ==========================================================================
 area                   contents
