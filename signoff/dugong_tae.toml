@@ -2,10 +2,13 @@ include = "signoff/dugong_tae.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/flow/1_synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -47,3 +50,28 @@ modes = ["func"]
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave ignores HBURST and HPROT, needs only HTRANS[1] to tell a transfer from IDLE or BUSY, and no register holds HWDATA bits 31 to 28"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.x_maint_req", "u_ahb.x_push_req", "u_ahb.x_rst_echo", "u_ctrl.ch_in_reset", "u_ctrl.grad_overrun_flag", "u_ctrl.strobe_miss_flag", "u_ctrl.x_ch_idle", "u_ctrl.x_maint_ack", "u_ctrl.x_push_ack", "u_update.shadow_complete"]
+reason = "single-bit requests, acknowledges, the reset echo and status flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.x_cfg_ctrl", "u_ahb.x_cfg_align", "u_ahb.x_cfg_surv", "u_ahb.x_cfg_thr_small", "u_ahb.x_cfg_thr_grad", "u_ahb.x_cfg_eq_shift", "u_ahb.x_cfg_tgt_shift", "u_ahb.x_cfg_tgt_main"]
+reason = "configuration push: the words are held from before the push request rises until its acknowledge returns, and clk_ch copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.x_maint_op", "u_ahb.x_maint_idx", "u_ahb.x_maint_wdata"]
+reason = "maintenance command: op, index and data are held while the request is high, and clk_ch takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.x_maint_rdata", "u_ctrl.x_maint_aborted"]
+reason = "maintenance answer: the read data and the aborted flag are held while the acknowledge is high, and hclk takes them only on the synchronized acknowledge"
