@@ -9,6 +9,8 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 # four-state simulation with the bench's top module first, and a netlist without the cells' timing
 SIM_RUN = $(SIM_TOOL) sim --seed 1 --top
 SIM_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --seed 1 --top
+# switching activity of the nets of one scope into a file, from a time in the simulator's steps on
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 
 # checks at the end of the CI flow: a constraint that matches nothing stops the run, and the
 # tool's own closing checks are narrowed to clocking, since the cells are not yet legal
