@@ -12,6 +12,7 @@ CONTROL_MAX = 350
 REGION_MAX = 350
 REGION_SKEW = 80
 HCLK_SKEW = 80
+IDLE_POWER_MAX = 18
 # a clock net with more sinks than this has no tree yet
 TREE_FANOUT_MAX = 64
 
@@ -28,9 +29,19 @@ UTILIZATION_DEF ?= $(PLACED_DEF)
 CLOCK_TREE_DESIGN ?= $(B)/4_cts.odb
 CLOCK_TREE_SPEF ?= $(B)/4_cts.spef
 CLOCK_TREE_SDC ?= $(SDC_FUNC)
+IDLE_POWER_DESIGN ?= $(PLACED_DB)
+IDLE_POWER_SDC ?= $(SDC_FUNC)
+# without extracted parasitics the power analysis estimates them from placement
+IDLE_POWER_SPEF ?=
+# the bench's windows taken as idle and as full load
+IDLE_WINDOW ?= idle
+BUSY_WINDOW ?= busy
 
 RESET_X_DIR = $(CHECKS_BUILD)/reset_x
 SCAN_DIR = $(CHECKS_BUILD)/scan_shift
+IDLE_POWER_DIR = $(CHECKS_BUILD)/idle_power
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+ACTIVITY_SCOPE = tb_idle_power.bench.dut
 
 # a check with a missing input cannot run
 define need
@@ -46,9 +57,20 @@ grep -q '^$(1): \(FAILED\|cannot run\)' $(2) || echo "$(1): cannot run, exit sta
 exit 1
 endef
 
-.PHONY: checks reset_x scan_shift gating_share vt_mix utilization clock_tree
+# a netlist of the design, or the design itself when it is one (.v), and the kit's models of its cells
+define netlist
+case $(2) in \
+	*.v) cp $(2) $(3)/netlist.v ;; \
+	*) CHECK_DESIGN=$(2) CHECK_NETLIST=$(3)/netlist.v $(PNR_RUN) checks/write_netlist.tcl \
+		> $(3)/netlist.log 2>&1 || { echo "$(1): cannot run, no netlist, see $(3)/netlist.log"; exit 1; } ;; \
+esac; \
+python3 checks/cell_models.py $(3)/netlist.v $(PLATFORM_DIR)/verilog/stdcell $(3)/cells.v \
+	|| { echo "$(1): cannot run, no cell models"; exit 1; }
+endef
 
-checks: reset_x scan_shift gating_share vt_mix utilization clock_tree
+.PHONY: checks reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power check-demos
+
+checks: reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power
 
 reset_x:
 	@$(call need,reset_x,$(CHECK_RTL))
@@ -56,17 +78,10 @@ reset_x:
 	@$(SIM_RUN) tb_reset_x $(CHECK_RTL) sim/cells/*.sv sim/macros/*.sv checks/reset_x/tb_reset_x.sv \
 		> $(RESET_X_DIR)/sim.log 2>&1; $(call verdict,reset_x,$(RESET_X_DIR)/sim.log)
 
-# the design may also be given as a netlist (.v)
 scan_shift:
 	@$(call need,scan_shift,$(SCAN_DESIGN) $(SCAN_REPORT))
 	@mkdir -p $(SCAN_DIR)
-	@case $(SCAN_DESIGN) in \
-		*.v) cp $(SCAN_DESIGN) $(SCAN_DIR)/netlist.v ;; \
-		*) CHECK_DESIGN=$(SCAN_DESIGN) CHECK_NETLIST=$(SCAN_DIR)/netlist.v $(PNR_RUN) checks/write_netlist.tcl \
-			> $(SCAN_DIR)/netlist.log 2>&1 || { echo "scan_shift: cannot run, no netlist, see $(SCAN_DIR)/netlist.log"; exit 1; } ;; \
-	esac
-	@python3 checks/cell_models.py $(SCAN_DIR)/netlist.v $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)/cells.v \
-		|| { echo "scan_shift: cannot run, no cell models"; exit 1; }
+	@$(call netlist,scan_shift,$(SCAN_DESIGN),$(SCAN_DIR))
 	@$(SIM_NETLIST_RUN) tb_scan_shift $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v sim/macros/*.sv \
 		checks/scan_shift/tb_scan_shift.sv +cycles=$(SCAN_CYCLES) > $(SCAN_DIR)/sim.log 2>&1 \
 		|| { echo "scan_shift: cannot run, the simulation stopped, see $(SCAN_DIR)/sim.log"; exit 1; }
@@ -93,3 +108,102 @@ clock_tree:
 		DETPORT_MAX=$(DETPORT_MAX) CONTROL_MAX=$(CONTROL_MAX) REGION_MAX=$(REGION_MAX) \
 		REGION_SKEW=$(REGION_SKEW) HCLK_SKEW=$(HCLK_SKEW) $(PNR_RUN) checks/clock_tree.tcl \
 		> $(CHECKS_BUILD)/clock_tree.log 2>&1; $(call verdict,clock_tree,$(CHECKS_BUILD)/clock_tree.log)
+
+# The workload on the netlist gives the windows, and a run for each window writes the activity of
+# its nets from the window's start until the harness stops it. The simulator's time step is the
+# bench's 1 ps.
+idle_power:
+	@$(call need,idle_power,$(IDLE_POWER_DESIGN) $(IDLE_POWER_SDC) $(IDLE_POWER_SPEF) $(BENCH_FILES))
+	@mkdir -p $(IDLE_POWER_DIR)
+	@$(call netlist,idle_power,$(IDLE_POWER_DESIGN),$(IDLE_POWER_DIR))
+	@$(SIM_NETLIST_RUN) tb_dugong_tae $(IDLE_POWER_DIR)/netlist.v $(IDLE_POWER_DIR)/cells.v sim/macros/*.sv \
+		$(BENCH_FILES) +test=workload > $(IDLE_POWER_DIR)/workload.log 2>&1; \
+	grep -q '^BENCH PASS' $(IDLE_POWER_DIR)/workload.log \
+		|| { echo "idle_power: cannot run, the workload fails on the netlist, see $(IDLE_POWER_DIR)/workload.log"; exit 1; }
+	@for window in $(sort $(IDLE_WINDOW) $(BUSY_WINDOW)); do \
+		start=$$(sed -n "s/^FIGURE $${window}_start_ns //p" $(IDLE_POWER_DIR)/workload.log); \
+		end=$$(sed -n "s/^FIGURE $${window}_end_ns //p" $(IDLE_POWER_DIR)/workload.log); \
+		[ -n "$$start" ] && [ -n "$$end" ] || { echo "idle_power: cannot run, the workload has no $$window window"; exit 1; }; \
+		echo "idle_power: $$window window from $$start to $$end ns"; \
+		$(SIM_NETLIST_RUN) tb_idle_power $(IDLE_POWER_DIR)/netlist.v $(IDLE_POWER_DIR)/cells.v sim/macros/*.sv \
+			$(BENCH_FILES) checks/idle_power/tb_idle_power.sv +test=workload +window_end_ns=$$end \
+			$(call SIM_ACTIVITY,$(IDLE_POWER_DIR)/$$window.nets.saif,$(ACTIVITY_SCOPE),$$(awk "BEGIN {printf \"%d\", $$start * 1000 + 0.5}")) \
+			> $(IDLE_POWER_DIR)/$$window.log 2>&1 \
+			|| { echo "idle_power: cannot run, the $$window run stopped, see $(IDLE_POWER_DIR)/$$window.log"; exit 1; }; \
+		python3 checks/saif_pins.py $(IDLE_POWER_DIR)/$$window.nets.saif $(subst .,/,$(ACTIVITY_SCOPE)) \
+			$(IDLE_POWER_DIR)/netlist.v $(IDLE_POWER_DIR)/$$window.saif $$(awk "BEGIN {print $$end - $$start}") || exit 1; \
+	done
+	@CHECK_DESIGN=$(IDLE_POWER_DESIGN) CHECK_SDC=$(IDLE_POWER_SDC) CHECK_SPEF=$(IDLE_POWER_SPEF) \
+		ACTIVITY_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE)) IDLE_WINDOW=$(IDLE_WINDOW) BUSY_WINDOW=$(BUSY_WINDOW) \
+		IDLE_SAIF=$(IDLE_POWER_DIR)/$(IDLE_WINDOW).saif BUSY_SAIF=$(IDLE_POWER_DIR)/$(BUSY_WINDOW).saif \
+		IDLE_POWER_MAX=$(IDLE_POWER_MAX) $(PNR_RUN) checks/idle_power.tcl \
+		> $(CHECKS_BUILD)/idle_power.log 2>&1; $(call verdict,idle_power,$(CHECKS_BUILD)/idle_power.log)
+
+# each check on a bad input made from the design, which it must fail with the fault named last
+DEMO_BUILD ?= build/checks_demo
+DEMO_CASES = tests/cases/checks
+DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power
+
+define demo
+$(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(DEMO_BUILD)/$(1) $(2) > $(DEMO_BUILD)/$(1).log 2>&1; \
+status=$$?; grep '^$(1):' $(DEMO_BUILD)/$(1).log; \
+if [ $$status -ne 0 ] && grep -q '^$(1): FAILED' $(DEMO_BUILD)/$(1).log && grep -q '$(3)' $(DEMO_BUILD)/$(1).log; then \
+	echo "check-demos: $(1) failed as expected"; \
+else \
+	echo "check-demos: $(1) did not fail as expected, see $(DEMO_BUILD)/$(1).log"; exit 1; \
+fi
+endef
+
+.PHONY: $(addprefix demo-,$(DEMOS))
+
+check-demos: $(addprefix demo-,$(DEMOS))
+
+# the CTRL register without its reset
+demo-reset_x:
+	@mkdir -p $(DEMO_BUILD)/reset_x
+	@patch -s -o - rtl/tae_ahb.sv < $(DEMO_CASES)/reset_x/ctrl_reset.patch > $(DEMO_BUILD)/reset_x/tae_ahb.sv
+	@$(call demo,reset_x,CHECK_RTL="$(subst rtl/tae_ahb.sv,$(DEMO_BUILD)/reset_x/tae_ahb.sv,$(CHECK_RTL))",bits of hrdata unknown)
+
+# chain 4 cut halfway, its flop 241 reading a constant
+demo-scan_shift:
+	@mkdir -p $(DEMO_BUILD)/scan_shift
+	@$(call netlist,scan_shift,$(SCAN_DESIGN),$(DEMO_BUILD)/scan_shift)
+	@python3 $(DEMO_CASES)/scan_shift/cut_chain.py $(DEMO_BUILD)/scan_shift/netlist.v $(SCAN_REPORT) 4 240 \
+		$(DEMO_BUILD)/scan_shift/cut.v
+	@$(call demo,scan_shift,SCAN_DESIGN=$(DEMO_BUILD)/scan_shift/cut.v,chain 4 carries no pattern)
+
+# the gradient array's registers on the trunk ahead of their gate
+demo-gating_share:
+	@mkdir -p $(DEMO_BUILD)/gating_share
+	@CHECK_DESIGN=$(GATING_DESIGN) DEMO_OUTPUT=$(DEMO_BUILD)/gating_share/ungated.odb \
+		$(PNR_RUN) $(DEMO_CASES)/gating_share/ungate_grad.tcl > $(DEMO_BUILD)/gating_share/ungate_grad.log 2>&1
+	@grep '^ungate_grad:' $(DEMO_BUILD)/gating_share/ungate_grad.log
+	@$(call demo,gating_share,GATING_DESIGN=$(DEMO_BUILD)/gating_share/ungated.odb,ungated u_grad)
+
+# every RVT cell swapped for its SLVT twin
+demo-vt_mix:
+	@mkdir -p $(DEMO_BUILD)/vt_mix
+	@sed -f $(DEMO_CASES)/vt_mix/all_slvt.sed $(VT_DEF) > $(DEMO_BUILD)/vt_mix/all_slvt.def
+	@$(call demo,vt_mix,VT_DEF=$(DEMO_BUILD)/vt_mix/all_slvt.def,vt_mix: RVT 0\b)
+
+# a die 20% wider and taller around the same cells
+demo-utilization:
+	@mkdir -p $(DEMO_BUILD)/utilization
+	@python3 $(DEMO_CASES)/utilization/grow_die.py $(UTILIZATION_DEF) 1.2 $(DEMO_BUILD)/utilization/grown.def
+	@$(call demo,utilization,UTILIZATION_DEF=$(DEMO_BUILD)/utilization/grown.def,utilization: FAILED)
+
+# four buffers in front of one regional gate
+demo-clock_tree:
+	@mkdir -p $(DEMO_BUILD)/clock_tree
+	@$(call need,clock_tree,$(CLOCK_TREE_DESIGN))
+	@CHECK_DESIGN=$(CLOCK_TREE_DESIGN) DEMO_OUTPUT=$(DEMO_BUILD)/clock_tree/late_gate.odb \
+		DEMO_SPEF=$(DEMO_BUILD)/clock_tree/late_gate.spef $(PNR_RUN) $(DEMO_CASES)/clock_tree/late_gate.tcl \
+		> $(DEMO_BUILD)/clock_tree/late_gate.log 2>&1
+	@grep '^late_gate:' $(DEMO_BUILD)/clock_tree/late_gate.log
+	@$(call demo,clock_tree,CLOCK_TREE_DESIGN=$(DEMO_BUILD)/clock_tree/late_gate.odb \
+		CLOCK_TREE_SPEF=$(DEMO_BUILD)/clock_tree/late_gate.spef,clock_tree: trunk skew)
+
+# the busy window taken as idle and the idle one as full load
+demo-idle_power:
+	@mkdir -p $(DEMO_BUILD)
+	@$(call demo,idle_power,IDLE_WINDOW=busy BUSY_WINDOW=idle,idle_power: idle *busy)

@@ -10,6 +10,13 @@ module tb_reset_x #(
   localparam int TAIL_HCLK_CYCLES = 64;
   localparam int REPORT_LIMIT = 8;
   localparam logic [11:0] LAST_REGISTER = 12'h02C;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_MAINT_CMD = 12'h020;
+  localparam logic [11:0] ADDR_MAINT_RDATA0 = 12'h028;
+  localparam logic [11:0] ADDR_MAINT_RDATA1 = 12'h02C;
+  localparam logic [3:0] OP_COEF_READ = 4'd4;
+  localparam logic [3:0] OP_DIAG_READ = 4'd8;
+  localparam int POLL_LIMIT = 256;
 
   // clocks
   logic clk_ch = 1'b0;
@@ -28,6 +35,7 @@ module tb_reset_x #(
   logic [1:0]   htrans = '0;
   logic         hwrite = 1'b0;
   logic [2:0]   hsize = 3'd2;
+  logic [31:0]  hwdata = '0;
 
   // outputs
   logic [15:0]  scan_out;
@@ -67,7 +75,7 @@ module tb_reset_x #(
     .hsize     (hsize),
     .hburst    (3'd0),
     .hprot     (4'd0),
-    .hwdata    (32'd0),
+    .hwdata    (hwdata),
     .hready    (1'b1),
     .hrdata    (hrdata),
     .hreadyout (hreadyout),
@@ -79,6 +87,7 @@ module tb_reset_x #(
   int   samples = 0;
   int   unknown = 0;
   int   reads = 0;
+  int   failures = 0;
 
   // narrower outputs are zero-extended, so only their own bits can be unknown
   task automatic note(string name, logic [255:0] value);
@@ -129,6 +138,44 @@ module tb_reset_x #(
     reads++;
   endtask
 
+  // one single write, with the data phase held until the slave is ready
+  task automatic bus_write(logic [11:0] address, logic [31:0] data);
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = data;
+    while (hreadyout !== 1'b1) begin
+      @(negedge hclk);
+    end
+    if (hresp !== 1'b0) begin
+      $display("reset_x: write of %h to %h refused", data, address);
+      failures++;
+    end
+  endtask
+
+  // a maintenance read: the command, STATUS until maint_done, then the result words
+  task automatic maint_read(logic [3:0] op, int index);
+    logic [31:0] value;
+    int polls = 0;
+    bus_write(ADDR_MAINT_CMD, {15'd0, 9'(index), 4'd0, op});
+    do begin
+      bus_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[2] !== 1'b0 && polls < POLL_LIMIT);
+    if (value[3] !== 1'b1) begin
+      $display("reset_x: maintenance op %0d index %0d did not complete, STATUS %h", op, index, value);
+      failures++;
+    end
+    bus_read(ADDR_MAINT_RDATA0, value);
+    bus_read(ADDR_MAINT_RDATA1, value);
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -145,12 +192,18 @@ module tb_reset_x #(
         $display("reset_x: STATUS reads %h", value);
       end
     end
+
+    // diagnostics and coefficients through the maintenance port
+    maint_read(OP_DIAG_READ, 0);
+    for (int index = 0; index < 2 * EQ_TAPS + 4; index++) begin
+      maint_read(OP_COEF_READ, index);
+    end
     repeat (TAIL_HCLK_CYCLES) @(posedge hclk);
 
-    if (unknown == 0) begin
+    if (unknown == 0 && failures == 0) begin
       $display("reset_x: passed, 0 of %0d output samples hold X or Z, %0d register reads", samples, reads);
     end else begin
-      $display("reset_x: FAILED, %0d of %0d output samples hold X or Z", unknown, samples);
+      $display("reset_x: FAILED, %0d of %0d output samples hold X or Z, %0d maintenance faults", unknown, samples, failures);
       $error("outputs unknown after reset");
     end
     $finish;
