@@ -35,7 +35,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -74,7 +74,8 @@
       "+test=lead",
       "+test=delays +case=delays_long",
       "+test=delays +case=delays_short",
-      "+test=freeze"
+      "+test=freeze",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

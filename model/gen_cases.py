@@ -35,6 +35,8 @@ class Case:
     bits: object = None
     equalizer: list = None
     mismatch: float = 1.0
+    channel: list = None
+    early: list = None
 
 
 def responses(target, mismatch):
@@ -54,7 +56,7 @@ def build_stimulus(case):
     bits = case.bits(rng, count) if case.bits else random_bits(rng, count)
 
     # channel and detector
-    target = [config.tgt_main] + case.coefficients[2 * config.eq_taps:2 * config.eq_taps + 4]
+    target = case.channel or [config.tgt_main] + case.coefficients[2 * config.eq_taps:2 * config.eq_taps + 4]
     common = media_noise(rng, count, case.common)
     (first, first_cursor), (second, second_cursor) = responses(target, case.mismatch)
     raw0 = reader_samples(bits, first, rng, case.sigma, first_cursor, common)
@@ -74,14 +76,20 @@ def build_stimulus(case):
             gate[c] = 1
     strobes = set(case.strobes)
 
+    # an early best state that the final decisions overrule flips b(2s) and b(2s-2)
+    early = set()
+    for first_step, last_step in case.early or []:
+        early.update(range(PRELUDE + first_step, PRELUDE + last_step + 1))
+
     stimulus = []
     for c in range(case.cycles):
         sample = PRELUDE + c
         word = PRELUDE + c - align + delay
         decision = PRELUDE + c - align
+        best = best_states[word] ^ 0x5 if word in early else best_states[word]
         stimulus.append(Cycle(
             raw0=words[0][sample], raw1=words[1][sample], y=words[2][sample],
-            surv=survivors[word], best=best_states[word], dec=decisions[decision],
+            surv=survivors[word], best=best, dec=decisions[decision],
             valid=valid[c], gate=gate[c], strobe=int(c in strobes)))
     return stimulus
 
@@ -182,6 +190,18 @@ def hot_bits(rng, count):
     return bits[:count]
 
 
+def patterned_bits(segments):
+    """Random bits with a repeated pattern over each segment (first step, last step, pattern)."""
+    def bits(rng, count):
+        stream = random_bits(rng, count)
+        for first_step, last_step, pattern in segments:
+            low = 2 * (PRELUDE + first_step)
+            high = min(2 * (PRELUDE + last_step + 1), count)
+            stream[low:high] = repeated_bits(pattern, high - low)
+        return stream
+    return bits
+
+
 def define_cases():
     cases = []
     target = [14, 5, 2, -1]
@@ -256,7 +276,9 @@ def define_cases():
     strobes = [after(sectors, 0, config, 165), after(sectors, 1, config, 165), after(sectors, 2, config, 160)]
     cases.append(Case("delays_short", 59, config, list(base), sectors, strobes,
                       after(sectors, 2, config, 200),
-                      "A = 17 and D = 8, the shortest delays, with an even D."))
+                      "A = 17 and D = 8, the shortest delays, with an even D. In the third sector the "
+                      "detector's early best state never matches the state of the final decisions.",
+                      early=[(1700, 1999)]))
 
     # hotctx
     config = Config(ctrl=0x3, align_delay=64, surv_delay=31, thr_small=310, thr_grad=330,
@@ -275,14 +297,30 @@ def define_cases():
     cases.append(Case("freeze", 71, config, list(base), sectors, strobes, after(sectors, 0, config, 200),
                       "Statistics frozen and only the target adapting, so every entry stays 0 and the "
                       "equalizer taps keep their values."))
+
+    # limits
+    config = Config(ctrl=0x3, align_delay=64, surv_delay=33, thr_small=100, thr_grad=2047,
+                    eq_shift=8, tgt_shift=22, tgt_main=127)
+    coefficients = reset_coefficients()
+    coefficients[20:24] = [127, 127, 127, -128]
+    sectors = [(40, 6439), (6480, 12279), (12320, 12519)]
+    strobes = [after(sectors, 1, config, -17), after(sectors, 1, config, 160), after(sectors, 2, config, 160)]
+    bits = patterned_bits([(30, 6445, [0, 0, 1, 1, 0, 1]), (6470, 12285, [1])])
+    cases.append(Case("limits", 89, config, coefficients, sectors, strobes, after(sectors, 2, config, 200),
+                      "A channel of shape 1 - D^2, far from the applied target, and repeated bit patterns drive "
+                      "the g4 accumulator to its positive limit in the first sector and to its negative limit "
+                      "in the second, with the same target. EQ_SHIFT is small enough that the equalizer steps "
+                      "are clamped. The first result is loaded 17 cycles before the second sector's last "
+                      "det_valid, and the third sector follows after exactly 40 cycles with the new target.",
+                      sigma=1.0, common=0.5, bits=bits, mismatch=0.0, channel=[64, 0, -64, 0, 0]))
     return cases
 
 
 README_HEAD = """Test cases
 ==========
 
-Every folder holds one case for the testbench, generated together with its expected results by
-``model/gen_cases.py`` from fixed seeds. The files are not edited by hand. After a change of the
+Every folder but ``checks/`` holds one case for the testbench, generated together with its expected
+results by ``model/gen_cases.py`` from fixed seeds. The files are not edited by hand. After a change of the
 model or the generator they are written again with ``python3 model/gen_cases.py``.
 
 The stimulus comes from one continuous random bit stream, two readers of a partial-response channel with

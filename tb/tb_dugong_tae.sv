@@ -47,6 +47,22 @@ module tb_dugong_tae;
     end
   end
 
+  // scan_clk runs in every test, and with test_mode low neither tree may see it
+  localparam realtime SCAN_HALF = 5.0;
+  localparam realtime SCAN_PHASE = 0.37;
+
+  logic scan_clk = 1'b0;
+
+  initial begin
+    #(SCAN_PHASE);
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+      #(SCAN_HALF);
+    end
+  end
+
   always @(posedge clk_ch) begin
     ch_edge = ch_edge + 1;
     ch_edge_time = $realtime;
@@ -92,7 +108,7 @@ module tb_dugong_tae;
 
   dugong_tae dut (
     .clk_ch    (clk_ch),
-    .scan_clk  (1'b0),
+    .scan_clk  (scan_clk),
     .test_mode (1'b0),
     .scan_en   (1'b0),
     .scan_in   (16'h0000),
@@ -971,7 +987,10 @@ module tb_dugong_tae;
     wait_status(32'h1 << ST_CH_RESET, 32'h1 << ST_CH_RESET, 16, "clk_ch reset not seen", status);
     if (status[ST_CH_READY] !== 1'b0) fail("ch_ready still set during the clk_ch reset");
     wait_status(32'h1 << ST_MAINT_BUSY, 32'h0, 200, "command pending at the reset", status);
-    if (status[ST_MAINT_ABORTED] !== 1'b1) fail($sformatf("command pending at the reset ended with STATUS 0x%03h, not aborted", status));
+    if (status[ST_MAINT_ABORTED] !== 1'b1 || status[ST_MAINT_DONE] !== 1'b0)
+      fail($sformatf("command pending at the reset ended with STATUS 0x%03h, not aborted alone", status));
+    reg_expect(ADDR_MAINT_RDATA0, 32'h0, 32'hFFFF_FFFF, "RDATA0 of the aborted command");
+    reg_expect(ADDR_MAINT_RDATA1, 32'h0, 32'hFFFF_FFFF, "RDATA1 of the aborted command");
     expect_outputs(reset_values, 1, 1, "outputs during the clk_ch reset");
 
     expect_error(1, ADDR_MAINT_CMD, maint_word(OP_DIAG_READ, 0), 3'd2, "MAINT_CMD during the clk_ch reset");
@@ -1054,11 +1073,13 @@ module tb_dugong_tae;
       if (!found) give_up("ch_ready did not return after hresetn");
       since = int'(h_edge - released);
       if (since < 10) fail($sformatf("ch_ready %0d cycles after hresetn, before any resynchronization", since));
+      if (!push_before_ready()) fail("ch_ready returned after hresetn with no push seen");
       check_register_resets("after hresetn", 1, 32'h1C);
       reg_expect(ADDR_MAINT_WDATA, 32'h100 + d, 32'hFFFF_FFFF, "write in the first cycle after hresetn");
 
-      // the next command gets its own answer
+      // the next command gets its own answer, read from a nonzero coefficient so that a stale one shows
       index = (d * 5 + 3) % COEFS;
+      for (int n = 0; n < COEFS && applied_now(index) == 0; n++) index = (index + 1) % COEFS;
       coef_before = eq_coef;
       tgt_before = det_tgt;
       maint_ok(OP_COEF_READ, index, '0, result);
@@ -1071,6 +1092,64 @@ module tb_dugong_tae;
       end
     end
     stim_abort = 1;
+    while (stim_running) h_next();
+    frozen_before_hresetn();
+  endtask
+
+  function automatic int applied_now(int index);
+    return (index < EQ_COEFS) ? eq_tap(eq_coef, index) : tgt_tap(det_tgt, index - EQ_COEFS);
+  endfunction
+
+  function automatic bit push_before_ready();
+    foreach (status_trace[i]) begin
+      if (status_trace[i][ST_PUSH_BUSY]) return 1;
+      if (status_trace[i][ST_CH_READY]) return 0;
+    end
+    return 0;
+  endfunction
+
+  // in-sector steps from the case's lines, timed for A = 64
+  task automatic drive_burst(int first_line, int steps);
+    int lead;
+    lead = 16 + 64;
+    for (int c = 0; c < lead + steps + 8; c++) begin
+      ch_next();
+      drive_line(stim_mem[(first_line + c) % stim_cycles]);
+      sec_gate = (c < steps + 24);
+      det_valid = (c >= lead && c < lead + steps);
+      sec_strobe = 1'b0;
+    end
+    ch_next();
+    ports_quiet();
+  endtask
+
+  localparam int BURST_STEPS = 96;
+
+  // hresetn alone must push the reset CTRL, which clears stats_freeze
+  task automatic frozen_before_hresetn();
+    maint_result_t result;
+    logic [31:0] status;
+    longint count_sum;
+
+    reg_write(ADDR_CTRL, 32'h4);
+    wait_status(32'h1 << ST_PUSH_BUSY, 32'h0, 200, "push of CTRL with stats_freeze", status);
+    hresetn = 1'b0;
+    repeat (3) h_next();
+    hresetn = 1'b1;
+    wait_ready("after hresetn with the statistics frozen");
+    reg_expect(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL after hresetn");
+    maint_ok(OP_STATS_CLEAR_ALL, 0, '0, result);
+
+    drive_burst(sector_cycle(1), BURST_STEPS);
+    ch_wait(64 + 300);
+    h_next();
+    count_sum = 0;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      maint_ok(OP_STATS_READ, number, '0, result);
+      count_sum += longint'(result.rdata0[19:0]);
+    end
+    if (count_sum != BURST_STEPS)
+      fail($sformatf("%0d events counted from %0d in-sector steps after hresetn, which cleared stats_freeze", count_sum, BURST_STEPS));
   endtask
 
   localparam int BUS_QUIET = 0;
@@ -1294,6 +1373,16 @@ module tb_dugong_tae;
     maint_ok(OP_FLAGS_CLEAR, 0, '0, result);
     repeat (4) h_next();
     reg_expect(ADDR_STATUS, 32'h0, 32'h1 << ST_STROBE_MISS, "strobe_miss after FLAGS_CLEAR");
+
+    // a command after FLAGS_CLEAR leaves a new sticky flag set
+    strobe_and_check(values, "strobe with the set taken after FLAGS_CLEAR");
+    wait_status(32'h1 << ST_STROBE_MISS, 32'h1 << ST_STROBE_MISS, 16, "strobe with the set taken after FLAGS_CLEAR", status);
+    maint_ok(OP_DIAG_READ, 0, '0, result);
+    repeat (4) h_next();
+    reg_expect(ADDR_STATUS, 32'h1 << ST_STROBE_MISS, 32'h1 << ST_STROBE_MISS, "strobe_miss after DIAG_READ that follows FLAGS_CLEAR");
+    maint_ok(OP_FLAGS_CLEAR, 0, '0, result);
+    repeat (4) h_next();
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1 << ST_STROBE_MISS, "strobe_miss after the second FLAGS_CLEAR");
     pattern_coefs(4, other);
     maint_ok(OP_SHADOW_WRITE, 2, 32'(other[2]), result);
     maint_ok(OP_SHADOW_COMMIT, 0, '0, result);
@@ -1352,7 +1441,7 @@ module tb_dugong_tae;
         passes = 2;
         activity = '{BUS_STATS, BUS_STATS};
       end
-      "gaps", "lead", "freeze": load = test_name;
+      "gaps", "lead", "freeze", "limits": load = test_name;
       "delays": load = "delays_long";
       "reset_short": test_reset_short();
       "idle_ahb": test_idle_ahb();
