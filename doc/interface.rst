@@ -98,8 +98,8 @@ bit         name              meaning
 1           push_busy         a configuration push is in flight
 2           maint_busy        a maintenance command is in flight
 3           maint_done        the last command completed and was not aborted; RDATA holds its result
-4           maint_aborted     the last command was cut off by a clk_ch reset and had no effect; its RDATA
-                              reads 0 (a command that had completed before the reset keeps its result)
+4           maint_aborted     the last command was cut off by a clk_ch reset; its RDATA reads 0 (a command
+                              that had completed before the reset keeps its result)
 5           shadow_complete   the shadow set is complete and waits for a strobe
 6           strobe_miss       a strobe found the shadow set incomplete (sticky)
 7           grad_overrun      an event arrived while the update ran (sticky)
@@ -155,7 +155,9 @@ configuration write during a push                   the write waits (HREADYOUT l
 MAINT_CMD write while a command is in flight        ERROR; the command in flight is not disturbed
 MAINT_CMD write while clk_ch is in reset or not     ERROR
 yet configured (ch_ready clear)
-maintenance command pending when rst_ch_n falls     completes with maint_aborted set and no effect
+maintenance command pending when rst_ch_n falls     completes with maint_aborted set; a STATS_CLEAR_ALL keeps
+                                                    the entries it had cleared, and every other command has
+                                                    no effect, so software repeats an aborted clear
 maintenance command pending when hresetn falls      cancelled in clk_ch; hclk takes no acknowledge until clk_ch
                                                     reports idle
 configuration or register read during any reset     reads return the register file's values

@@ -297,6 +297,7 @@ While ch_in_reset is set:
 * the clk_ch end of each handshake follows its synchronized request, so leaving reset never creates a
   request or completes one twice,
 * a maintenance request that was pending or arrives is answered with the aborted flag and no effect,
+  except that an aborted STATS_CLEAR_ALL keeps the entries it had already cleared,
 * the configuration shadows take their reset values.
 
 When ch_in_reset ends, hclk sees it fall, pushes the whole configuration again, and only then sets
