@@ -110,7 +110,7 @@ Second review
      - serious
      - The ML state comes from the last four final decisions; the delayed best state only feeds a mismatch
        count.
-     - workload (the model traces from decisions; its stimulus has early choices that differ)
+     - delays (delays_short: early best states that never match the decisions' state in its third sector)
    * - C3
      - A strobe in a short gap changes the extractor's target while the previous sector's last steps are
        still being rebuilt.
@@ -134,4 +134,5 @@ Second review
        are lost when the gate opens with the data.
      - serious
      - sec_gate must rise at least 16 cycles before the first sample and fall at least 8 after the last.
-     - lead (exactly at the minimum lead)
+     - lead (exactly at the minimum lead); this run does not yet fail when the regions open late, so the
+       case is still open

@@ -48,4 +48,45 @@ Survivors:
    survivor 98 (control): rtl/tae_ctrl.sv:326: 'exec_state == EXEC_START' inverted, in the logic of u_ctrl.flags_clear
    survivor 103 (control): rtl/tae_ctrl.sv:183: u_ctrl.sec_gate_q stuck at 1 in 'sec_gate_q | tail_run', in the logic of u_ctrl.active
 
-Each survivor is taken up by a better test in the bench; the outcome is recorded below once run.
+Better tests
+------------
+
+The bench was extended from the specification without touching the RTL, and ``signoff run --only
+coverage,mutants`` was repeated on the twelve runs.
+
+==========================  =============  =============
+figure                      before         after
+==========================  =============  =============
+lines                       99.2%          99.4%
+branches                    95.7%          97.8%
+mutants caught, all         27/30          29/30
+mutants caught, control     18/20          19/20
+==========================  =============  =============
+
+=========  =====================================================================================
+survivor   outcome
+=========  =====================================================================================
+16         caught: scan_clk now runs at 10 ns in every run, and a multiplexer that passes it in the
+           functional mode corrupts the clock (reset_short, workload and idle_ahb fail)
+24         caught: the new limits case drives the g4 accumulator to both limits, and the coefficient
+           after the first strobe is -97 against the expected 127
+98         caught: idle_ahb issues FLAGS_CLEAR, then a missed strobe, and requires strobe_miss set
+10         not catchable at the ports: the statistics gate held open by its test pin only adds clock
+           edges while the statistics inputs carry no in-sector event, so it changes power alone
+103        not catchable at the ports: with active stuck high no region closes, which again adds
+           only edges with det_valid low under the sector timing rules
+=========  =====================================================================================
+
+The two survivors that remain change only power. The idle-power check would show them; the bench does not
+measure power.
+
+Weaknesses found while extending the bench, and left open:
+
+* The lead run is not sensitive to the sec_gate lead. With the regions opening 1, 7 or 11 cycles late,
+  lead, delays_short, gaps and workload still pass, because the first steps' events seldom depend on the
+  oldest samples of the window. A case whose first in-sector steps carry long error events is needed.
+* grad_overrun is never set by any run, and the request falling during EXEC_START and the statistics
+  saturation branches are not reached.
+* A STATS_CLEAR_ALL cut off by a clk_ch reset keeps the entries it had cleared. The interface now states
+  this; no run checks it.
+* In the limits case almost every margin is clamped at -2048, so its statistics prove little.
