@@ -8,7 +8,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import (Detector, equalize, media_noise, new_rng, port_words, random_bits,  # noqa: E402
                      reader_samples, repeated_bits)
-from tae_model import Config, Cycle, load_case, read_hex, reset_coefficients, run  # noqa: E402
+from tae_model import (SPAN, WINDOW_LOW, Config, Cycle, extract, load_case, read_hex,  # noqa: E402
+                       rebuild, reset_coefficients, run, trace_competitor)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -37,6 +38,8 @@ class Case:
     mismatch: float = 1.0
     channel: list = None
     early: list = None
+    random_outside_gate: bool = False
+    long_events: tuple = None
 
 
 def responses(target, mismatch):
@@ -63,6 +66,12 @@ def build_stimulus(case):
     raw1 = reader_samples(bits, second, rng, case.sigma, second_cursor, common)
     y = equalize(raw0, raw1, case.equalizer or case.coefficients, config.eq_taps)
     survivors, best_states, decisions = Detector(target).run(y)
+    if case.long_events:
+        extractor_target = [config.tgt_main] + case.coefficients[2 * config.eq_taps:2 * config.eq_taps + 4]
+        for first_step, last_step in case.sectors:
+            long_event(rng, extractor_target, y, survivors, decisions, PRELUDE + first_step, case.long_events)
+            long_event(rng, extractor_target, y, survivors, decisions, PRELUDE + last_step, case.long_events,
+                       newest=True)
     words = [port_words(raw0), port_words(raw1), port_words(y)]
 
     # sector windows
@@ -87,11 +96,41 @@ def build_stimulus(case):
         word = PRELUDE + c - align + delay
         decision = PRELUDE + c - align
         best = best_states[word] ^ 0x5 if word in early else best_states[word]
+        samples = [port[sample] for port in words]
+        if case.random_outside_gate and not gate[c]:
+            samples = [rng.getrandbits(16) for _ in words]
         stimulus.append(Cycle(
-            raw0=words[0][sample], raw1=words[1][sample], y=words[2][sample],
+            raw0=samples[0], raw1=samples[1], y=samples[2],
             surv=survivors[word], best=best, dec=decisions[decision],
             valid=valid[c], gate=gate[c], strobe=int(c in strobes)))
     return stimulus
+
+
+def long_event(rng, target, y, survivors, decisions, step, margins, newest=False):
+    """Make the event of one step a long one whose margin falls within margins.
+
+    The survivor words of the five steps before send every competitor back along the complement of
+    the ML bits, so the competitors differ from the ML path down to the oldest history bit. The
+    window's samples are then placed near the middle of the ML and competitor rebuilds, which keeps
+    the margin unclamped and makes it depend on every sample of the window. With newest set, the
+    chosen competitor also differs in bit 2s-3, so that the gradient takes the newest raw samples.
+    """
+    for u in range(step - 5, step):
+        survivors[u] = sum((3 ^ decisions[u - 2]) << (2 * state) for state in range(16))
+    ml_bits = [(decisions[step + ((n - 14) >> 1)] >> (n & 1)) & 1 for n in range(SPAN)]
+    history = [survivors[step - 1 - i] for i in range(5)]
+    own = ml_bits[11] << 1 | ml_bits[10]
+    other = trace_competitor(ml_bits, history, 3 ^ own)
+    middle = [(a + b) // 2 for a, b in zip(rebuild(ml_bits, target), rebuild(other, target))]
+    positions = [2 * step - 14 + n for n in range(WINDOW_LOW, SPAN)]
+    low, high = margins
+    for _ in range(1000):
+        for k, value in zip(positions, middle):
+            y[k] = max(-128, min(127, value + rng.randint(-8, 8)))
+        extraction = extract(ml_bits, history, [y[k] for k in positions], target)
+        if low <= extraction.event.margin <= high and (not newest or SPAN - 5 in extraction.differences):
+            return
+    raise ValueError(f"no window found for a long event at step {step}")
 
 
 def hex_lines(values, digits):
@@ -253,14 +292,22 @@ def define_cases():
                       "range saturates.", equalizer=equalizer))
 
     # lead
-    config = Config(ctrl=0x1, align_delay=100, surv_delay=37, thr_small=200, thr_grad=300,
-                    eq_shift=18, tgt_shift=17, tgt_main=32)
+    config = Config(ctrl=0x1, align_delay=100, surv_delay=100, thr_small=200, thr_grad=250,
+                    eq_shift=12, tgt_shift=17, tgt_main=32)
     sectors = [(16, 615), (1000, 1399), (1800, 2099)]
     strobes = [after(sectors, index, config, 160) for index in range(3)]
     cases.append(Case("lead", 41, config, list(base), sectors, strobes, after(sectors, 2, config, 200),
                       "sec_gate rises exactly 16 cycles before each sector's first sample and falls exactly "
-                      "8 cycles after its last, with the regions closed in between. The first gate rises in "
-                      "cycle 0. Only the equalizer adapts.", lead=16, tail=8))
+                      "8 cycles after its last, with the regions closed in between, and the sample ports carry "
+                      "random words while sec_gate is low. The first gate rises in cycle 0. For the first and "
+                      "the last step of each sector, the survivor words of the five steps before send every "
+                      "competitor along the complement of the ML bits, and the step's samples lie near the "
+                      "middle of the two rebuilds. The margin (20 to 120), context and gradient of the first "
+                      "step therefore depend on the oldest samples and survivor words of the window, and the "
+                      "gradient of the last step on the newest raw samples. D equals A, THR_GRAD lies below "
+                      "almost every other margin, EQ_SHIFT is 12 and only the equalizer adapts.",
+                      lead=16, tail=8, sigma=2.0, common=1.0, mismatch=0.2, random_outside_gate=True,
+                      long_events=(20, 120)))
 
     # delays
     config = Config(ctrl=0x3, align_delay=500, surv_delay=498, thr_small=200, thr_grad=300,

@@ -14,7 +14,7 @@ module tb_dugong_tae;
   localparam realtime BUS_DELAY = 0.3;
   localparam realtime HCLK_HALF = 2.0;
   localparam realtime HCLK_PHASE = 1.713;
-  localparam realtime WATCHDOG_NS = 1500000.0;
+  localparam realtime WATCHDOG_NS = 4000000.0;
 
   // clocks
   real     period_ns = 0.941;
@@ -22,6 +22,8 @@ module tb_dugong_tae;
   logic    hclk = 1'b0;
   longint  ch_edge = 0;
   realtime ch_edge_time = 0.0;
+  // while set, clk_ch stays low after its current cycle
+  bit      ch_stopped = 0;
 
   initial begin
     realtime low;
@@ -31,6 +33,7 @@ module tb_dugong_tae;
     high = period_ns - low;
     forever begin
       #(low);
+      if (ch_stopped) wait (!ch_stopped);
       clk_ch = 1'b1;
       #(high);
       clk_ch = 1'b0;
@@ -1403,6 +1406,112 @@ module tb_dugong_tae;
     strobe_and_check(values, "second strobe with the regions closed");
     maint_ok(OP_DIAG_READ, 0, '0, result);
     if (result.rdata0 !== 32'h0 || result.rdata1 !== 32'h0) fail($sformatf("DIAG_READ after the idle stretch: %0d, %0d", result.rdata0, result.rdata1));
+
+    // clk_ch is stopped around a FLAGS_CLEAR and gives one edge while its request is up, so clk_ch
+    // takes the request and sees it fall in the next cycle, when hresetn has already cancelled it
+    strobe_and_check(values, "strobe with the set taken before hresetn");
+    wait_status(32'h1 << ST_STROBE_MISS, 32'h1 << ST_STROBE_MISS, 16, "strobe with the set taken before hresetn", status);
+    ch_stopped = 1;
+    ahb_transfer(1, ADDR_MAINT_CMD, maint_word(OP_FLAGS_CLEAR, 0), 3'd2, unused, error, waits);
+    if (error) fail("FLAGS_CLEAR before hresetn got ERROR");
+    hresetn = 1'b0;
+    #(HCLK_HALF);
+    ch_stopped = 0;
+    #(0.1);
+    ch_stopped = 1;
+    h_next();
+    ch_stopped = 0;
+    repeat (2) h_next();
+    hresetn = 1'b1;
+    wait_ready("after hresetn with a command seen at one clk_ch edge");
+    reg_expect(ADDR_STATUS, 32'h1 << ST_STROBE_MISS,
+               (32'h1 << ST_STROBE_MISS) | (32'h1 << ST_MAINT_BUSY) | (32'h1 << ST_MAINT_DONE) | (32'h1 << ST_MAINT_ABORTED),
+               "FLAGS_CLEAR cancelled by hresetn");
+    maint_ok(OP_FLAGS_CLEAR, 0, '0, result);
+    repeat (4) h_next();
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1 << ST_STROBE_MISS, "strobe_miss after the FLAGS_CLEAR that follows hresetn");
+  endtask
+
+  // one context driven to the limit of each statistics field, in three sectors of constant ports
+  localparam int SATURATION_CONTEXT = 127;
+  localparam int SATURATION_SECTORS [3] = '{70000, 830000, 150000};
+  localparam int SATURATION_TARGET [5] = '{32, 14, 5, 2, -1};
+  localparam int SATURATION_ALIGN = 64;
+  localparam longint COUNT_LIMIT = (64'd1 << 20) - 1;
+  localparam longint SUM_LIMIT = (64'd1 << 28) - 1;
+  localparam longint SMALL_LIMIT = (64'd1 << 16) - 1;
+
+  task automatic saturate_statistics();
+    int values[COEFS];
+    logic [31:0] configuration[6];
+    maint_result_t result;
+    int level;
+    int margin;
+    int lead;
+    longint steps;
+
+    // all decisions 1, every survivor choice 3 and samples on the ML rebuild, so every event has
+    // the competitor with bit 2s-3 flipped: type 0, pattern all ones, margin 4 x (sum of g^2) >>> 4
+    level = 0;
+    margin = 0;
+    foreach (SATURATION_TARGET[i]) begin
+      level += SATURATION_TARGET[i];
+      margin += SATURATION_TARGET[i] * SATURATION_TARGET[i];
+    end
+    margin = (4 * margin) >>> 4;
+
+    // THR_SMALL 2047 counts every event as small, THR_GRAD -2048 keeps the gradient array out
+    configuration = '{32'h0, 32'(SATURATION_ALIGN), 32'd32, 32'h0800_07FF, 32'h0C0C, 32'(SATURATION_TARGET[0])};
+    write_configuration(configuration);
+    reset_coefs(values);
+    for (int i = 0; i < 4; i++) values[EQ_COEFS+i] = SATURATION_TARGET[i+1];
+    write_shadows(values);
+    maint_ok(OP_SHADOW_COMMIT, 0, '0, result);
+    strobe_and_check(values, "target for the saturation sectors");
+    maint_ok(OP_STATS_CLEAR_ALL, 0, '0, result);
+
+    lead = 16 + SATURATION_ALIGN;
+    steps = 0;
+    foreach (SATURATION_SECTORS[n]) begin
+      logic [63:0] entry;
+      longint count;
+      longint total;
+      longint small_count;
+
+      for (int c = 0; c < lead + SATURATION_SECTORS[n] + 8; c++) begin
+        ch_next();
+        eq_raw0 = {8'(level), 8'(level)};
+        eq_raw1 = {8'(level), 8'(level)};
+        eq_y = {8'(level), 8'(level)};
+        det_surv = '1;
+        det_best = 4'hF;
+        det_dec = 2'b11;
+        sec_gate = 1'b1;
+        det_valid = (c >= lead && c < lead + SATURATION_SECTORS[n]);
+      end
+      ch_next();
+      ports_quiet();
+      ch_wait(SATURATION_ALIGN + 300);
+      steps += SATURATION_SECTORS[n];
+
+      count = (steps < COUNT_LIMIT) ? steps : COUNT_LIMIT;
+      total = (steps * margin < SUM_LIMIT) ? steps * margin : SUM_LIMIT;
+      small_count = (steps < SMALL_LIMIT) ? steps : SMALL_LIMIT;
+      maint_ok(OP_STATS_READ, SATURATION_CONTEXT, '0, result);
+      entry = {result.rdata1, result.rdata0};
+      $display("saturation sector %0d: %0d events, context %0d reads count %0d sum %0d small %0d",
+               n, steps, SATURATION_CONTEXT, entry[19:0], entry[47:20], entry[63:48]);
+      if (longint'(entry[19:0]) != count || longint'(entry[47:20]) != total || longint'(entry[63:48]) != small_count)
+        fail($sformatf("after %0d events of margin %0d, context %0d reads count %0d sum %0d small %0d, expected count %0d sum %0d small %0d",
+                       steps, margin, SATURATION_CONTEXT, entry[19:0], entry[47:20], entry[63:48], count, total, small_count));
+    end
+    if (steps < COUNT_LIMIT) fail("the saturation sectors are too short to reach the count limit");
+
+    for (int number = 0; number < CONTEXTS; number++) begin
+      if (number == SATURATION_CONTEXT) continue;
+      maint_ok(OP_STATS_READ, number, '0, result);
+      if ({result.rdata1, result.rdata0} !== 64'h0) fail($sformatf("context %0d changed by the saturation sectors", number));
+    end
   endtask
 
   // tests
@@ -1475,6 +1584,7 @@ module tb_dugong_tae;
         end
       end
     end
+    if (test_name == "limits") saturate_statistics();
     finish_run();
   end
 
