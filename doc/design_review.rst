@@ -134,5 +134,5 @@ Second review
        are lost when the gate opens with the data.
      - serious
      - sec_gate must rise at least 16 cycles before the first sample and fall at least 8 after the last.
-     - lead (exactly at the minimum lead); this run does not yet fail when the regions open late, so the
-       case is still open
+     - lead (exactly at the minimum lead, with events that reach the oldest samples); it fails when the
+       regions open 8 or more cycles late, and the RTL has 7 cycles of slack in the lead

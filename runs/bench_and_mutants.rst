@@ -80,13 +80,52 @@ survivor   outcome
 The two survivors that remain change only power. The idle-power check would show them; the bench does not
 measure power.
 
+Lead, saturation and cancellation
+---------------------------------
+
+The lead run was not sensitive: regions that opened 1, 7 or 11 cycles late still passed every run. The
+lead case was rebuilt so that the first and last step of each sector carry events that depend on the
+oldest samples and survivor words of the window, with margins of 20 to 120 (unclamped), and the sample
+ports carry random words outside sec_gate. Copies of the RTL with an extra delay on sec_gate gave:
+
+=================================  ===============================================================
+regions open late by               lead run
+=================================  ===============================================================
+0 to 7 cycles                      passes
+8 cycles                           ``strobe 0 (load), edge 3: eq_coef tap 8 is 23, expected 21``
+8 to 12 cycles                     fails in every sector; from 10 the statistics differ too
+=================================  ===============================================================
+
+The first gated edge captures the sample of step f-14, and the oldest sample that an in-sector step
+uses is f-7, so the 16-cycle lead has 7 cycles of slack in this RTL and no test at the ports can see
+less than 8. The 8-cycle tail has 4 cycles of slack, shown the same way with random sample words from
+the last sample + 3 on.
+
+The limits run now ends with three sectors on one context that saturate the small count (65,535 after
+70,000 events), the margin sum and the count (1,048,575), with every other context left at 0. idle_ahb
+stops clk_ch around a FLAGS_CLEAR, gives it one edge, and asserts hresetn, which cancels the request in
+EXEC_START; strobe_miss must survive. Since hresetn has already reset the op when clk_ch takes it, the
+cancelled command is op 0, so that section reaches the branch without testing what it does.
+
+=========================  ======  ======
+figure                     before  after
+=========================  ======  ======
+lines                      99.4%   99.6%
+branches                   97.8%   99.3%
+mutants caught, all        29/30   29/30
+mutants caught, control    19/20   19/20
+bench time, twelve runs    2.6 s   14.2 s
+=========================  ======  ======
+
+The count saturation costs about a million cycles, so the limits run takes 11.9 s of the 14.2 s.
+
 Weaknesses found while extending the bench, and left open:
 
-* The lead run is not sensitive to the sec_gate lead. With the regions opening 1, 7 or 11 cycles late,
-  lead, delays_short, gaps and workload still pass, because the first steps' events seldom depend on the
-  oldest samples of the window. A case whose first in-sector steps carry long error events is needed.
-* grad_overrun is never set by any run, and the request falling during EXEC_START and the statistics
-  saturation branches are not reached.
+* grad_overrun is never set: the update ends about 30 cycles after the last event reaches the gradient
+  array, and the shortest gap of 40 cycles keeps the next event out of it. Only a gap that breaks the
+  sector timing rules sets it.
+* The cancelled-command section relies on clk_ch being stopped, which the interface allows only by
+  implication.
 * A STATS_CLEAR_ALL cut off by a clk_ch reset keeps the entries it had cleared. The interface now states
   this; no run checks it.
 * In the limits case almost every margin is clamped at -2048, so its statistics prove little.
