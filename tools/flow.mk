@@ -6,6 +6,9 @@ EQUIV_TOOL = eqcheck
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# the tree builder's own bound on skew, beyond OpenROAD's options; unbounded, it spends skew on timing
+export CTS_TOOL_ARGS = -max_skew 40
+
 # four-state simulation with the bench's top module first, and a netlist without the cells' timing
 SIM_RUN = $(SIM_TOOL) sim --seed 1 --top
 SIM_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --seed 1 --top
