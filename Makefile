@@ -11,8 +11,13 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 export DESIGN_TOP RTL_FILES
 
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+export PICTURE_RESOLUTION ?= 0.1
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_MERGE = klayout -zz -r flow/gds_merge.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	-rd cells="$(GDS_CELLS)" -rd allow_empty=fake
 
-.PHONY: ci model-test bench synth floorplan place pictures ci-flow check-place early cts route finish signoff clean-flow
+.PHONY: ci model-test bench synth floorplan place pictures ci-flow check-place early cts route finish layout-picture eco handoff signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -89,15 +94,72 @@ bench:
 # clock trees, then timing repair at both corners
 cts: $(B)/4_cts.odb
 
-$(B)/4_cts.odb: $(B)/3_3_place_dp.odb flow/corners.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC)
+$(B)/4_cts.odb: $(B)/3_3_place_dp.odb flow/corners.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	rm -f $(FLOW_LOGS)/4_cts.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+
+# global route, repair on its wires, detailed route
+route: $(B)/5_route.odb
+
+$(B)/5_route.odb: $(B)/4_cts.odb flow/corners.tcl flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $(FLOW_LOGS)/5_route.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/5_route.log flow/route.tcl
+
+# fill, final DEF and netlist, then the GDS merged with the kit's cells; the kit has no layout of the
+# macros, which stay empty cells
+finish: $(B)/final.gds $(B)/final.png
+
+$(B)/6_final.odb: $(B)/5_route.odb flow/corners.tcl flow/finish.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $(FLOW_LOGS)/6_final.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/6_final.log flow/finish.tcl
+
+$(B)/final.gds: $(B)/6_final.odb flow/gds_merge.py
+	$(GDS_MERGE) -rd def_file=$(B)/final.def -rd gds_file=$@ > $(FLOW_LOGS)/6_gds.log 2>&1 \
+		|| { tail -5 $(FLOW_LOGS)/6_gds.log; exit 1; }
+
+$(B)/final.png: $(B)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1
+
+# the picture of the layout for the documents, at a third of the stages' resolution
+layout-picture: $(B)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) flow/picture.tcl \
+		> $(FLOW_LOGS)/layout_picture.log 2>&1
+
+# repairs on the routed design, with its own final DEF, netlist and GDS
+eco: $(B)/eco_final.gds
+
+$(B)/7_eco.odb: $(B)/6_final.odb flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $(FLOW_LOGS)/7_eco.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/7_eco.log flow/eco.tcl
+
+$(B)/eco_final.gds: $(B)/7_eco.odb flow/gds_merge.py
+	$(GDS_MERGE) -rd def_file=$(B)/eco_final.def -rd gds_file=$@ > $(FLOW_LOGS)/7_gds.log 2>&1 \
+		|| { tail -5 $(FLOW_LOGS)/7_gds.log; exit 1; }
 
 signoff:
 	@echo "$@: this stage is not part of the flow yet" >&2; exit 1
 
 clean-flow:
-	rm -rf $(B)/[0-9]_* $(B)/*.png $(B)/.dirs
+	rm -rf $(B)/[0-9]_* $(B)/*.png $(B)/.dirs $(B)/final.* $(B)/eco_final.*
 	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
+
+# hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints.
+# The views are written from the constraints without the port drivers, since a driver would be counted
+# into every arc, and each corner in a session of its own.
+HANDOFF ?= build/handoff
+HANDOFF_DB ?= $(B)/6_final.odb
+HANDOFF_GDS ?= $(B)/final.gds
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/logs/views.sdc
+	for corner in SS TT FF; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF)/logs/views.sdc \
+			$(PNR_RUN) -log $(HANDOFF)/logs/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF)/dugong_tae.gds
+	cp $(SDC_FUNC) $(HANDOFF)/dugong_tae_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF)/dugong_tae_shift.sdc
 
 include checks/checks.mk

@@ -41,3 +41,39 @@ export SCAN_HCLK_CHAIN = 15
 # placement
 export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
+
+# clock trees
+export CTS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CTS_TAP_CELL = BUFx6f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_SCAN_FEED = 2
+export CTS_MACRO_CELL = BUFx12f_ASAP7_75t_L
+export CTS_PAD_CELL = BUFx4_ASAP7_75t_L
+export CTS_PAD_STEP = 20
+export CTS_DETPORT_CELL = BUFx12f_ASAP7_75t_L
+# trunks and upper levels of the trees on the two upper signal layers, which have the least resistance
+export CTS_TRUNK_LAYERS = M6-M7
+
+# timing repair; the ports timed from the mean clock arrival get their shift hold from SLVT chains
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 10
+# percent of the slew limit kept in hand, since detailed routes load some nets more than their estimate
+export SLEW_MARGIN = 10
+export HOLD_CELLS = HB*xp67_ASAP7_75t_*
+export SHIFT_HOLD_PORTS = eq_* sec_*
+export SHIFT_HOLD_CELL = BUFx4_ASAP7_75t_SL
+
+# finish; fill of every flavour, since a gap takes the implant of its row
+export FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+    DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*
+export M8_RESISTANCE = 8.4e-3
+export M9_RESISTANCE = 8.9e-3
+export GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# eco, on sign-off's parasitics where a run has left them; it mends misses and keeps no margin of its own
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
+export ECO_SPEF_SS ?= build/so_layout/parasitics/SS.spef
+export ECO_SPEF_FF ?= build/so_layout/parasitics/FF.spef

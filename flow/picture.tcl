@@ -23,6 +23,6 @@ set view {
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Blockages/*" visible true
     gui::set_display_controls "Misc/Regions" visible true
-    save_image -resolution 0.1 $::env(PICTURE_PNG)
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 gui::show $view false

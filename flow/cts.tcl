@@ -1,0 +1,388 @@
+source flow/corners.tcl
+read_db $::env(FLOW_BUILD)/3_3_place_dp.odb
+read_modes
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CTS_TRUNK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/report_timing.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set regions {align surv extract stats grad update}
+set trunk_cell $::env(CTS_TRUNK_CELL)
+set tap_cell $::env(CTS_TAP_CELL)
+
+proc loads {net} {
+    get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"
+}
+
+proc inst_of {pin} {
+    $::block findInst [get_full_name [get_cells -of_objects $pin]]
+}
+
+# centre of an instance in microns
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc mean_y {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [lindex [centre [inst_of $pin]] 1]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc add_buffer {name cell x y input output} {
+    place_inst -name $name -cell $cell -location [list $x $y]
+    make_net $output
+    connect_pin $input $name/A
+    connect_pin $output $name/Y
+    lappend ::clock_cells $name
+}
+
+proc move_pins {pins from to} {
+    foreach pin $pins {
+        disconnect_pin $from [get_full_name $pin]
+        connect_pin $to [get_full_name $pin]
+    }
+}
+
+set clock_cells {}
+
+# placement buffered the scan clock port as data, since the functional constraints know no scan clock;
+# the buffer would only make the shift trees later
+set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"]
+foreach pin $port_loads {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+        remove_buffers [list $cell]
+    }
+}
+
+# A macro whose pins sit centred on an M5 track has its neighbouring pins reached by vias on that one
+# track, and these short. Such a macro moves a third of a pitch away from its pin edge, which puts it
+# where the mirrored macros already sit.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [lindex [lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        $iterm getBBox
+    }] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set offset [expr {($pin_x - [lindex $tracks 0]) % $pitch}]
+    if {$offset > $pitch / 4 && $offset < $pitch - $pitch / 4} continue
+    set step [expr {[$box xMin] == [[$inst getBBox] xMin] ? $pitch / 3 : -$pitch / 3}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $step}] $y
+    $inst setPlacementStatus FIRM
+    puts "[$inst getName] moved [expr {$step / double($dbu)}] um off the track through its pins"
+}
+
+# regional nets and their heights, macros included
+foreach region $regions {
+    set gated($region) [get_full_name [get_nets -of_objects [get_pins u_cg_$region.u_icg/GCLK]]]
+    set height($region) [mean_y [loads $gated($region)]]
+}
+
+# macro clock pins leave the regional nets until the trees stand
+set macro_pins {}
+set macro_clock_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        foreach region $regions {
+            if {[$net getName] eq $gated($region)} {
+                if {![dict exists $macro_clock_pins [$inst getName]]} {
+                    lappend macro_pins [$inst getName] $region
+                }
+                set box [$iterm getBBox]
+                dict lappend macro_clock_pins [$inst getName] \
+                    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $pin]
+                disconnect_pin $gated($region) $pin
+            }
+        }
+    }
+}
+
+# ungated sinks of the channel clock by group
+set entry [get_full_name [get_nets -of_objects [get_pins u_ckmux_ch.u_mux/Y]]]
+set detport_pins {}
+set control_pins {}
+foreach region $regions {
+    set gate_pins($region) {}
+}
+foreach pin [loads $entry] {
+    set name [get_full_name $pin]
+    set unit [lindex [split $name .] 0]
+    if {$unit eq "u_detport"} {
+        lappend detport_pins $pin
+    } elseif {[string match u_cg_* $unit]} {
+        lappend gate_pins([string range $unit 5 end]) $pin
+    } else {
+        lappend control_pins $pin
+    }
+}
+set height(control) [mean_y $control_pins]
+lassign [centre [$block findInst u_ckmux_ch.u_mux]] entry_x entry_y
+
+# trunk: one driver under the multiplexer and a spine down the centre line. The spine is drawn four
+# times as wide as the layer's own wire, since its resistance alone would spread the taps by 70 ps.
+add_buffer trunk_spine $trunk_cell $centre_x [expr {$entry_y - 2.0}] $entry clk_trunk
+create_ndr -name clock_trunk -width *4 -spacing *2
+assign_ndr -ndr clock_trunk -net clk_trunk
+
+# taps: each gate and its enable registers sit on a buffer of their own on the spine, at their region's
+# height, since the far end of the wide spine is too slow an edge for a register
+foreach region $regions {
+    set y $height($region)
+    add_buffer tap_$region $tap_cell $centre_x $y clk_trunk clk_tap_$region
+    move_pins $gate_pins($region) $entry clk_tap_$region
+    set offset 1.5
+    foreach pin $gate_pins($region) {
+        place_inst -name [[inst_of $pin] getName] -location [list [expr {$centre_x + $offset}] $y]
+        set offset [expr {$offset > 0 ? -$offset - 1.5 : -$offset + 1.5}]
+    }
+}
+
+# control group, ungated, from its own tap at its height
+add_buffer tap_control $tap_cell $centre_x $height(control) clk_trunk clk_control
+move_pins $control_pins $entry clk_control
+
+# detector-port branch, taken off at the multiplexer ahead of the trunk, with the trunk's wide wire
+# over to the column
+add_buffer detport_root $::env(CTS_DETPORT_CELL) [expr {$entry_x + 3.0}] [expr {$entry_y - 2.0}] $entry clk_detport
+assign_ndr -ndr clock_trunk -net clk_detport
+move_pins $detport_pins $entry clk_detport
+
+# bus clock: its multiplexer goes south beside the bus registers, and the scan clock follows it
+# down the centre line through a chain of buffers
+set bus_net [get_full_name [get_nets -of_objects [get_pins u_ckmux_h.u_mux/Y]]]
+set bus_pins [loads $bus_net]
+set bus_y [mean_y $bus_pins]
+set bus_x 0.0
+foreach pin $bus_pins {
+    set bus_x [expr {$bus_x + [lindex [centre [inst_of $pin]] 0]}]
+}
+set bus_x [expr {$bus_x / [llength $bus_pins]}]
+place_inst -name u_ckmux_h.u_mux -location [list $bus_x $bus_y]
+place_inst -name u_ckmux_h.u_inv -location [list [expr {$bus_x - 2.0}] $bus_y]
+set scan_net [get_full_name [get_nets -of_objects [get_pins u_ckmux_h.u_mux/B1]]]
+disconnect_pin $scan_net u_ckmux_h.u_mux/B1
+set feed $scan_net
+set count $::env(CTS_SCAN_FEED)
+for {set i 0} {$i < $count} {incr i} {
+    set y [expr {$entry_y - 4.0 - ($entry_y - $bus_y) * $i / $count}]
+    add_buffer scan_feed_$i $tap_cell [expr {$centre_x + 2.0}] $y $feed clk_scan_feed_$i
+    set feed clk_scan_feed_$i
+    set feed_driver scan_feed_$i
+}
+connect_pin $feed u_ckmux_h.u_mux/B1
+
+detailed_placement
+foreach name [concat trunk_spine tap_control detport_root \
+                  {*}[lmap region $regions {list tap_$region u_cg_$region.u_icg}]] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# trees below the gates, the control tap, the detector-port root and the bus multiplexer
+set tree_nets [concat [lmap region $regions {set gated($region)}] clk_control clk_detport $bus_net]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    {*}$::env(CTS_TOOL_ARGS)
+
+# buffers of a tree in order from its root, each with its input and output net
+proc tree_buffers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [loads $net] {
+                set cell [get_cells -of_objects $pin]
+                if {![string match BUF* [get_property $cell ref_name]]} continue
+                set output [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+                lappend found [list [get_full_name $cell] $net $output]
+                lappend next $output
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# each macro gets a buffer of its own at its clock pins, in parallel with the leaf driver nearest to it,
+# since one clock pin loads as much as a whole cluster of registers
+set macro_buffers {}
+foreach {inst region} $macro_pins {
+    set pins [dict get $macro_clock_pins $inst]
+    lassign [centre [$block findInst $inst]] macro_x macro_y
+    set buffers [tree_buffers $gated($region)]
+    set join $gated($region)
+    set best 1e9
+    foreach buffer $buffers {
+        lassign $buffer name input output
+        set leaf 0
+        foreach load [loads $output] {
+            if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} continue
+        lassign [centre [$block findInst $name]] x y
+        set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set join $input
+        }
+    }
+    lassign [lindex $pins 0] pin_x pin_y
+    set name macro_clock_[llength $macro_buffers]
+    add_buffer $name $::env(CTS_MACRO_CELL) $pin_x $pin_y $join clk_macro_[llength $macro_buffers]
+    foreach pin $pins {
+        connect_pin clk_macro_[llength $macro_buffers] [lindex $pin 2]
+    }
+    lappend macro_buffers $name
+    puts "clock of $inst joins $join through $name"
+}
+detailed_placement
+
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# mean over a group's clock pins of the latest arrival in any scene
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc region_sinks {region} {
+    get_pins -quiet u_$region.*/CLK
+}
+
+# pad a tree behind its root driver with buffers until it comes within half a buffer of the aim
+proc pad {driver pins aim name} {
+    set count 0
+    while {[expr {$aim - [mean_arrival $pins]}] > $::env(CTS_PAD_STEP) / 2.0} {
+        set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+        lassign [centre [inst_of [get_pins $driver]]] x y
+        set buffer [insert_buffer -net $net -buffer_cell $::env(CTS_PAD_CELL) -location [list $x $y] \
+            -buffer_name ${name}_pad -net_name ${name}_pad]
+        lappend ::clock_cells [get_full_name $buffer]
+        estimate_parasitics -placement
+        incr count
+    }
+    return $count
+}
+
+# regions padded to the latest, the control group to their mean
+set latest 0.0
+foreach region $regions {
+    set arrival($region) [mean_arrival [region_sinks $region]]
+    set latest [expr {max($latest, $arrival($region))}]
+}
+foreach region $regions {
+    set count [pad u_cg_$region.u_icg/GCLK [region_sinks $region] $latest clk_$region]
+    puts [format "region %-8s %6.1f ps, %d pad buffers" $region $arrival($region) $count]
+}
+set regions_mean [expr {[tcl::mathop::+ {*}[lmap region $regions {mean_arrival [region_sinks $region]}]] / [llength $regions]}]
+set count [pad tap_control/Y $control_pins $regions_mean clk_control]
+puts [format "control padded to %.1f ps with %d buffers" $regions_mean $count]
+
+# In shift mode the bus registers take the scan clock through its feed, which is padded until they
+# come with the channel registers, since the crossings between them keep their hold check there. Their
+# latest arrival is the one through the feed.
+set channel_sinks [concat {*}[lmap region $regions {region_sinks $region}]]
+set aim [mean_arrival $channel_sinks]
+set count [pad $feed_driver/Y $bus_pins $aim scan_feed]
+puts [format "scan feed padded to %.1f ps with %d buffers" $aim $count]
+detailed_placement
+report_clock_latency
+set_dont_touch $clock_cells
+
+# timing repair at both corners; the delay cells serve hold alone
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# worst slack of the paths from a port in one scene
+proc port_slack {port delay scene} {
+    set path [lindex [find_timing_paths -from $port -path_delay $delay -corner $scene -sort_by_slack] 0]
+    expr {$path eq "" ? 1e6 : [sta::time_sta_ui [$path slack]]}
+}
+
+# The equalizer and sector inputs count from the mean clock arrival in the functional mode but from the
+# pin in shift mode, which leaves their hold little room. A delay cell takes nearly three times as long
+# at the slow corner as at the fast one, where the tree takes 1.6 times, so these ports get chains of
+# SLVT buffers, whose ratio is 1.9, up to their shift hold at both corners.
+set chained 0
+set ports [lmap port [get_ports $::env(SHIFT_HOLD_PORTS) -filter "direction == input"] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0]
+    if {$driver eq ""} continue
+    replace_cell [get_cells -of_objects $driver] $::env(SHIFT_HOLD_CELL)
+    set port
+}]
+set chain_ports $ports
+while {[llength $ports]} {
+    set next {}
+    foreach port $ports {
+        set hold [expr {min([port_slack $port min shift_ss], [port_slack $port min shift_ff])}]
+        if {$hold >= $::env(HOLD_MARGIN) || [port_slack $port max func_ss] < $::env(SETUP_MARGIN)} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0]
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == output"]]
+        lassign [centre [inst_of $driver]] x y
+        set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $::env(SHIFT_HOLD_CELL) \
+            -location [list $x $y] -buffer_name shift_hold -net_name shift_hold]
+        estimate_parasitics -placement
+        if {[port_slack $port max func_ss] < $::env(SETUP_MARGIN)} {
+            remove_buffers [list $buffer]
+            estimate_parasitics -placement
+            continue
+        }
+        incr chained
+        lappend next $port
+    }
+    set ports $next
+}
+puts "$chained buffers in the shift hold chains"
+
+# the chains stand as they are, so that hold repair puts no slower cells on them
+foreach port $chain_ports {
+    set net [get_nets -of_objects $port]
+    while {1} {
+        set load [lindex [get_pins -quiet -of_objects $net -filter "direction == input"] 0]
+        if {$load eq ""} break
+        set cell [get_cells -of_objects $load]
+        if {![string match BUF* [get_property $cell ref_name]]} break
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set_dont_touch [list $cell $net]
+    }
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+check_placement
+
+report_stage 4_cts
+report_corners 4_cts
+
+# the estimate is the same in every scene
+estimate_parasitics -placement -spef_file $::env(FLOW_BUILD)/4_cts.spef
+file rename -force $::env(FLOW_BUILD)/4_cts_func_ss.spef $::env(FLOW_BUILD)/4_cts.spef
+file delete {*}[glob $::env(FLOW_BUILD)/4_cts_*.spef]
+
+global_connect
+write_db $::env(FLOW_BUILD)/4_cts.odb
+write_def $::env(FLOW_BUILD)/4_cts.def
