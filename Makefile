@@ -136,8 +136,17 @@ $(B)/eco_final.gds: $(B)/7_eco.odb flow/gds_merge.py
 	$(GDS_MERGE) -rd def_file=$(B)/eco_final.def -rd gds_file=$@ > $(FLOW_LOGS)/7_gds.log 2>&1 \
 		|| { tail -5 $(FLOW_LOGS)/7_gds.log; exit 1; }
 
-signoff:
-	@echo "$@: this stage is not part of the flow yet" >&2; exit 1
+# the whole sign-off of the routed block, then the block checks on the same layout; both must pass
+SIGNOFF_OUT ?= build/signoff/dugong_tae
+FINAL_CHECKS = SCAN_DESIGN=$(B)/6_final.odb GATING_DESIGN=$(B)/6_final.odb VT_DEF=$(B)/final.def \
+	UTILIZATION_DEF=$(B)/final.def CLOCK_TREE_DESIGN=$(B)/6_final.odb CLOCK_TREE_SPEF=$(B)/6_final.spef \
+	IDLE_POWER_DESIGN=$(B)/6_final.odb IDLE_POWER_SPEF=$(B)/6_final.spef CHECKS_BUILD=build/checks_final
+
+signoff: $(B)/final.gds $(B)/final.png
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(B)/[0-9]_* $(B)/*.png $(B)/.dirs $(B)/final.* $(B)/eco_final.*
