@@ -14,9 +14,17 @@ synth, EQ_TAPS = 10    2bcba85   synthesis               -119.3     -15,123    n
 synth, EQ_TAPS = 11    2bcba85   synthesis               -75.7      n/a        n/a       n/a       n/a    47,488  10,343 um2
 place                  2bcba85   global placement        -14.9      -46.8      n/a       n/a       n/a    48,298  n/a
 place                  2bcba85   detailed placement      -6.2       -6.2       n/a       n/a       n/a    48,669  55.9% util
+signoff, first         84500e3   whole sign-off          +3.5       0          -54.9     0         2      52,938  n/a
+finish                 b86b787   clock trees             +1.5       0          +10.2     n/a       n/a    n/a     n/a
+finish                 b86b787   detailed route, final   +1.7       0          +4.0      0         0      52,566  57.8% util
+signoff, whole         b86b787   whole sign-off, PASS    +7.2       0          +2.9      0         0      52,566  57.8% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
-Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out.
+Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
+trees on, hold is the worst of both modes at FF, and the flow's own figures (finish rows) come from its
+extraction with both modes loaded; the sign-off rows come from sign-off's own extraction, one mode and
+corner at a time. Overflow is the global route's after its extra iterations (2,064 tracks on the first
+pass). DRC counts the markers that sign-off judges, beyond those that a stock block has.
 
 Records
 -------
@@ -27,4 +35,7 @@ record                             decided
 ``first_synthesis.rst``            EQ_TAPS = 10 from the first cell counts
 ``trial_placement.rst``            placed timing at SS within 5% of the period
 ``bench_and_mutants.rst``          the bench's port rule for MAINT_CMD, and ch_ready in reset
+``own_checks.rst``                 the block checks and their failure demonstrations
+``first_signoff.rst``              shift hold repair, M8 and M9 at 10.8 um, the two DRC markers
+``signoff_pass.rst``               the routed block signed off, with the block checks
 =================================  ==========================================================
