@@ -61,13 +61,15 @@ First review
      - The det_tgt output path fails with RVT cells or 170 ps of insertion.
      - serious
      - Detector-port group on an early LVT branch at about 130 ps; one register hop into it.
-     - first full layout pass, sign-off timing (output delay paths on det_tgt)
+     - whole sign-off of the routed block (run record "Routed block signed off"): slack in func at SS,
+       TT and FF, with det_tgt's output paths; the clock-tree check gives the early branch 124 to 127 ps
    * - R8
      - Port registers far from their clock's mean arrival fail the sign-off rule in some mode.
      - serious
      - Detector-port registers listed as clocked apart for pin timing; every other port register at the
        regions' mean; the hclk tree matched in shift.
-     - first full layout pass, sign-off clocks check
+     - whole sign-off of the routed block: the clocks check, which holds every port register but the
+       listed detector group within 47 ps of the mean in both modes (port skew 20.4 ps)
    * - R9
      - The kit's macro models do not match their views.
      - minor
@@ -82,7 +84,7 @@ First review
      - Hold from the early detector group into the late regions needs about 140 ps at FF.
      - minor
      - Delay cells released for hold repair only.
-     - first full layout pass, hold at FF
+     - whole sign-off of the routed block: hold in func at FF (+9.2 ps)
 
 Second review
 -------------

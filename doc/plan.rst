@@ -444,3 +444,20 @@ Full scan with 16 chains of about equal length, stitched by placement. Chain 15 
 and chains 0 to 14 the clk_ch domain. No chain crosses a domain and none ends on a synchronizer's first
 stage. ``scan_in`` and ``scan_out`` are ports of the RTL, and the scan outputs are tied low until
 stitching.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 0d787b6. The routed block built from it passed the whole sign-off in both
+modes, so the layout runs called for no further RTL change. The outline is frozen with it:
+
+==================  ==========================  =================================================
+item                size                        note
+==================  ==========================  =================================================
+die                 118.368 x 177.120 um        20,965 um2, 1.50 tall to wide
+core                114.048 x 172.800 um        19,707 um2, 2.16 um from the die edge
+utilization         55.9% placed, 57.8% routed  cells, taps and macros over the core
+==================  ==========================  =================================================
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the
+coverage bars (90% of lines and of branches) run in CI.
