@@ -60,6 +60,30 @@ taps, beside their gates; the group has no skew limit, and its port registers si
 which sign-off's clocks check holds within 47 ps. The clock-tree and idle-power figures use the flow's
 extraction of the final layout at SS.
 
+The idle-power check also sums the standard-cell power of each region by instance name (``make
+idle_power`` on the final layout, with its extracted parasitics at SS). Synthesis numbers its gates and
+the layout names its buffers, so these fall under other, and a region's own figure is mostly its
+registers.
+
+==========  =========  =========  =======
+region      idle (mW)  busy (mW)  share
+==========  =========  =========  =======
+u_align     0.001      0.485      0.3%
+u_surv      0.001      0.340      0.2%
+u_extract   0.030      5.598      0.5%
+u_stats     0.002      0.503      0.3%
+u_grad      0.027      3.852      0.7%
+u_update    0.002      0.609      0.4%
+u_detport   0.078      0.101      77.2%
+u_ctrl      0.245      0.245      100%
+u_ahb       0.066      0.066      100%
+gates       0.012      0.020      59.4%
+other       1.222      19.377     6.3%
+==========  =========  =========  =======
+
+The ungated control group, detector-port group and bus interface draw the same in both windows, and
+leakage is most of the idle figure.
+
 Not run or left out: the ECO stage found nothing to mend on this layout and was not used. The kit has no
 antenna rules. The GDS holds the SRAM macros as their LEF views, since the kit has no layout for them.
 Timing margins are thin (setup +7.2 ps at SS, shift hold +2.9 ps at FF).
