@@ -81,8 +81,7 @@ gates       0.012      0.020      59.4%
 other       1.222      19.377     6.3%
 ==========  =========  =========  =======
 
-The ungated control group, detector-port group and bus interface draw the same in both windows, and
-leakage is most of the idle figure.
+The ungated control group, detector-port group and bus interface draw about the same in both windows.
 
 Not run or left out: the ECO stage found nothing to mend on this layout and was not used. The kit has no
 antenna rules. The GDS holds the SRAM macros as their LEF views, since the kit has no layout for them.
