@@ -26,12 +26,12 @@ export SYNTH_STAGES = $(FLOW_BUILD)/1_synth_stages
 # equivalence of the stitched netlist after global placement with the RTL, in the functional mode.
 # The macros are compared at their pins. Glitches and crossings go unchecked, since several clocks
 # rule out the control check.
-export EQUIV_BUILD ?= build/eqcheck
+export EQUIV_BUILD ?= build/equivalence
 export EQUIV_WALL_S ?= 300
 export EQUIV_CLOCKS = clk_ch hclk scan_clk
 export EQUIV_CONSTANTS = scan_en=0 test_mode=0
 export EQUIV_REMOVED_PORTS = scan_out
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_BUILD)/3_2_place_gp.odb tools/eqcheck.sh tools/eqcheck_netlist.tcl
+.PHONY: equivalence
+equivalence: $(FLOW_BUILD)/3_2_place_gp.odb tools/eqcheck.sh tools/eqcheck_netlist.tcl
 	bash tools/eqcheck.sh
