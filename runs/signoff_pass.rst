@@ -20,22 +20,22 @@ straps stand at 10.8 um. The two DRC markers of the first run did not return. Th
 statistics banks and the survivor banks are moved 16 nm off the M5 tracks in the clock-tree stage,
 because pins centred on a track left 719 router markers at their edge.
 
-=============================  ===================  =================================
-figure                         value                limit
-=============================  ===================  =================================
-setup slack, func SS / TT / FF +7.2 / +114 / +155 ps 0
-hold slack, func SS / FF       +33.3 / +9.2 ps      0
-hold slack, shift SS / FF      +15.3 / +2.9 ps      0
-clk_ch mean arrival, SS        268 ps               350 ps
-port register skew             20.4 ps              47 ps
-clock pin slew at TT           25.6 ps              60 ps
-IR drop, VDD                   2.03% (14.2 mV)      3%
-power in the workload          98.3 mW              (61.5 mW of it the SRAM views)
-DRC markers                    0                    none beyond a stock block's
-placed cells                   52,566               about 50,000
-utilization                    57.8%                (54% at the first placement)
-die                            118.368 x 177.120 um 1.5 : 1
-=============================  ===================  =================================
+==============================  =====================  ==============================
+figure                          value                  limit
+==============================  =====================  ==============================
+setup slack, func SS / TT / FF  +7.2 / +114 / +155 ps  0
+hold slack, func SS / FF        +33.3 / +9.2 ps        0
+hold slack, shift SS / FF       +15.3 / +2.9 ps        0
+clk_ch mean arrival, SS         268 ps                 350 ps
+port register skew              20.4 ps                47 ps
+clock pin slew at TT            25.6 ps                60 ps
+IR drop, VDD                    2.03% (14.2 mV)        3%
+power in the workload           98.3 mW                (61.5 mW of it the SRAM views)
+DRC markers                     0                      none beyond a stock block's
+placed cells                    52,566                 about 50,000
+utilization                     57.8%                  (54% at the first placement)
+die                             118.368 x 177.120 um   1.5 : 1
+==============================  =====================  ==============================
 
 The power, the IR drop and every path through a macro rest on the kit's typical-only SRAM views and on
 the specification's 3 mW and 2 mW a macro, so they are estimates.
