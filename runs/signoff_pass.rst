@@ -40,6 +40,20 @@ die                             118.368 x 177.120 um   1.5 : 1
 The power, the IR drop and every path through a macro rest on the kit's typical-only SRAM views and on
 the specification's 3 mW and 2 mW a macro, so they are estimates.
 
+Clean rebuild
+-------------
+
+``make signoff THREADS=8`` then ran in a fresh clone of commit 1af9b68, whose flow and RTL are those of
+the run above, with an empty build folder: synthesis to GDS, the whole sign-off and the block checks.
+It gave the same layout figures and passed:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every block check printed the same line as below.
+
 Block checks
 ------------
 
