@@ -77,3 +77,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_bits_per_cycle"
 min = 2.0
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 20966
