@@ -94,9 +94,13 @@ bench:
 # clock trees, then timing repair at both corners
 cts: $(B)/4_cts.odb
 
-$(B)/4_cts.odb: $(B)/3_3_place_dp.odb flow/corners.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(B)/4_1_cts.odb: $(B)/3_3_place_dp.odb flow/corners.tcl flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $(FLOW_LOGS)/4_1_cts.log
+	$(PNR_RUN) -log $(FLOW_LOGS)/4_1_cts.log flow/cts.tcl
+
+$(B)/4_cts.odb: $(B)/4_1_cts.odb flow/corners.tcl flow/cts_repair.tcl flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	rm -f $(FLOW_LOGS)/4_cts.log
-	$(PNR_RUN) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+	$(PNR_RUN) -log $(FLOW_LOGS)/4_cts.log flow/cts_repair.tcl
 
 # global route, repair on its wires, detailed route
 route: $(B)/5_route.odb
@@ -152,23 +156,6 @@ clean-flow:
 	rm -rf $(B)/[0-9]_* $(B)/*.png $(B)/.dirs $(B)/final.* $(B)/eco_final.*
 	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
 
-# hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints.
-# The views are written from the constraints without the port drivers, since a driver would be counted
-# into every arc, and each corner in a session of its own.
-HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(B)/6_final.odb
-HANDOFF_GDS ?= $(B)/final.gds
-
-handoff: $(HANDOFF_DB) $(HANDOFF_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/logs/views.sdc
-	for corner in SS TT FF; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF)/logs/views.sdc \
-			$(PNR_RUN) -log $(HANDOFF)/logs/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	done
-	cp $(HANDOFF_GDS) $(HANDOFF)/dugong_tae.gds
-	cp $(SDC_FUNC) $(HANDOFF)/dugong_tae_func.sdc
-	cp $(SDC_SHIFT) $(HANDOFF)/dugong_tae_shift.sdc
-
+include flow/handoff.mk
+include $(wildcard report/*.mk)
 include checks/checks.mk

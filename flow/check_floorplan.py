@@ -102,7 +102,18 @@ def main():
     if not target - 2.0 <= utilization <= target + 4.0:
         fail(f"utilization {utilization:.1f} % is off the target of {target:.0f} %")
 
-    # macros: side, part, orientation, grid and halo
+    # macros: side, part, orientation, grid, pin tracks and halo
+    pins_x = {}
+    for master in MACROS:
+        lef = open(f"{platform}/lef/{master}.lef").read()
+        pin = re.search(r"^\s*PIN \S+\s.*?USE SIGNAL ;.*?RECT (\S+) \S+ (\S+) ", lef, re.S | re.M)
+        if not pin:
+            sys.exit(f"check_floorplan: no signal pin in the LEF of {master}")
+        pins_x[master] = (float(pin.group(1)), float(pin.group(2)))
+    track = re.search(r"^TRACKS X (\S+) DO \S+ STEP (\S+) LAYER M5 ;", text, re.M)
+    if not track:
+        sys.exit("check_floorplan: no M5 tracks in the DEF")
+    m5_offset, m5_pitch = float(track.group(1)) / units, float(track.group(2)) / units
     halo = float(setting("MACRO_HALO"))
     rows = re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)
     macros = []
@@ -123,9 +134,15 @@ def main():
         pins_face = {"R0": "west", "MY": "east", "MX": "west", "R180": "east"}.get(cell["orient"])
         if pins_face not in facing:
             fail(f"macro {name} is turned {cell['orient']}, its pins face {pins_face or 'up or down'}")
-        if abs((box[0] - core[0]) / 0.054 - round((box[0] - core[0]) / 0.054)) > 1e-3 \
-                or abs((box[1] - core[1]) / 0.27 - round((box[1] - core[1]) / 0.27)) > 1e-3:
-            fail(f"macro {name} is off the site and row grid")
+        if abs((box[1] - core[1]) / 0.27 - round((box[1] - core[1]) / 0.27)) > 1e-3:
+            fail(f"macro {name} is off the row grid")
+        # signal pins off the M5 tracks, whose vias would otherwise short neighbouring pins
+        left, right = pins_x[cell["master"]]
+        centre = (left + right) / 2
+        pin_x = box[0] + (centre if cell["orient"] in ("R0", "MX") else w - centre)
+        distance = (pin_x - m5_offset) % m5_pitch
+        if not m5_pitch / 4 - 1e-6 < distance < m5_pitch - m5_pitch / 4 + 1e-6:
+            fail(f"macro {name} has its pins {min(distance, m5_pitch - distance) * 1000:.0f} nm from an M5 track")
         for row_x, row_y, count, step in rows:
             x0, y0 = float(row_x) / units, float(row_y) / units
             x1, y1 = x0 + int(count) * float(step) / units, y0 + 0.27
@@ -292,6 +309,12 @@ def main():
                     found[nxt] = found[current] + cells[inst]["master"].startswith(("INV", "CKINV"))
                     todo.append(nxt)
         return found
+
+    # the scan clock reaches its multiplexers unbuffered, so that the shift trees start at the port
+    scan_clock = [inst for inst, pin in nets.get(ports_on.get("scan_clk"), []) if inst != "PIN"]
+    buffers = [inst for inst in scan_clock if cells[inst]["master"].startswith(("BUF", "INV", "HB"))]
+    if not scan_clock or buffers:
+        fail(f"the scan_clk port drives {len(buffers)} buffers")
 
     chained = set()
     lengths = {}

@@ -27,6 +27,36 @@ def setting(name):
     return float(os.environ[name])
 
 
+def pin_span(master):
+    """x extent of the first signal pin of a macro in R0, from its LEF."""
+    text = open(f"{os.environ['PLATFORM_DIR']}/lef/{master}.lef").read()
+    match = re.search(r"^\s*PIN \S+\s.*?USE SIGNAL ;.*?RECT (\S+) \S+ (\S+) ", text, re.S | re.M)
+    if not match:
+        sys.exit(f"macros: no signal pin in the LEF of {master}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def tracks(layer):
+    """x offset and pitch of a layer's tracks, from the platform's track script."""
+    text = open(f"{os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl").read()
+    match = re.search(rf"^make_tracks {layer} -x_offset (\S+) -x_pitch (\S+)", text, re.M)
+    if not match:
+        sys.exit(f"macros: no {layer} tracks in the platform")
+    return float(match.group(1)), float(match.group(2))
+
+
+def off_track(macro, offset, pitch):
+    """Moves a macro whose pins sit near an M5 track a third of a pitch away from its pin edge."""
+    left, right = pin_span(macro["master"])
+    centre = (left + right) / 2
+    pin_x = macro["x"] + (centre if macro["orient"] == "R0" else macro["width"] - centre)
+    distance = (pin_x - offset) % pitch
+    if pitch / 4 < distance < pitch - pitch / 4:
+        return macro
+    step = pitch / 3 if macro["orient"] == "R0" else -pitch / 3
+    return dict(macro, x=round(macro["x"] + step, 4))
+
+
 def ordered(macros, master, order):
     """Macros of one master, in the order of the instance names given."""
     found = [macro for macro in macros if macro["master"] == master]
@@ -90,6 +120,12 @@ def main():
     left_x = down(right_x - stats_channel - statistics[0]["width"], GRID_X)
     placed += column_up(statistics[:2], left_x, core_y0, halo, "MY", "stats", "east")
     placed += column_up(statistics[2:], right_x, core_y0, halo, "R0", "stats", "west")
+
+    # A macro whose pins sit centred on an M5 track has its neighbouring pins reached by vias on that one
+    # track, and these short. Such a macro moves a third of a pitch away from its pin edge, which puts
+    # its pins where the mirrored macros' pins already sit.
+    offset, pitch = tracks("M5")
+    placed = [off_track(macro, offset, pitch) for macro in placed]
 
     for macro in placed:
         macro["box"] = [macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"]]

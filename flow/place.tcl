@@ -10,8 +10,15 @@ global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLA
 source flow/scan_stitch.tcl
 write_db $::env(FLOW_BUILD)/3_1_scan.odb
 
-# port buffers, then the placement proper
+# port buffers, then the placement proper. The functional constraints know no scan clock, so its port
+# would be buffered as data; that buffer would only make the shift trees later, and comes off again.
 buffer_ports
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+        remove_buffers [list $cell]
+    }
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 source flow/report_timing.tcl
