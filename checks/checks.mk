@@ -8,7 +8,9 @@ UTILIZATION_ABOVE = 4
 TRUNK_MAX = 150
 TRUNK_SPREAD = 30
 DETPORT_MAX = 170
+DETPORT_SKEW = 80
 CONTROL_MAX = 350
+CONTROL_SKEW = 80
 REGION_MAX = 350
 REGION_SKEW = 80
 HCLK_SKEW = 80
@@ -105,8 +107,9 @@ clock_tree:
 	@mkdir -p $(CHECKS_BUILD)
 	@CHECK_DESIGN=$(CLOCK_TREE_DESIGN) CHECK_SPEF=$(CLOCK_TREE_SPEF) CHECK_SDC=$(CLOCK_TREE_SDC) \
 		TREE_FANOUT_MAX=$(TREE_FANOUT_MAX) TRUNK_MAX=$(TRUNK_MAX) TRUNK_SPREAD=$(TRUNK_SPREAD) \
-		DETPORT_MAX=$(DETPORT_MAX) CONTROL_MAX=$(CONTROL_MAX) REGION_MAX=$(REGION_MAX) \
-		REGION_SKEW=$(REGION_SKEW) HCLK_SKEW=$(HCLK_SKEW) $(PNR_RUN) checks/clock_tree.tcl \
+		DETPORT_MAX=$(DETPORT_MAX) DETPORT_SKEW=$(DETPORT_SKEW) CONTROL_MAX=$(CONTROL_MAX) \
+		CONTROL_SKEW=$(CONTROL_SKEW) REGION_MAX=$(REGION_MAX) REGION_SKEW=$(REGION_SKEW) HCLK_SKEW=$(HCLK_SKEW) \
+		$(PNR_RUN) checks/clock_tree.tcl \
 		> $(CHECKS_BUILD)/clock_tree.log 2>&1; $(call verdict,clock_tree,$(CHECKS_BUILD)/clock_tree.log)
 
 # The workload on the netlist gives the windows, and a run for each window writes the activity of
@@ -142,7 +145,7 @@ idle_power:
 # each check on a bad input made from the design, which it must fail with the fault named last
 DEMO_BUILD ?= build/checks_demo
 DEMO_CASES = tests/cases/checks
-DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power
+DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree clock_tree_control idle_power
 
 define demo
 $(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(DEMO_BUILD)/$(1) $(2) > $(DEMO_BUILD)/$(1).log 2>&1; \
@@ -202,6 +205,27 @@ demo-clock_tree:
 	@grep '^late_gate:' $(DEMO_BUILD)/clock_tree/late_gate.log
 	@$(call demo,clock_tree,CLOCK_TREE_DESIGN=$(DEMO_BUILD)/clock_tree/late_gate.odb \
 		CLOCK_TREE_SPEF=$(DEMO_BUILD)/clock_tree/late_gate.spef,clock_tree: trunk skew)
+
+# The control registers of one leaf of their tree taken straight from the control tap, which only the
+# control group's skew bar catches. It runs apart, since the demonstration above keeps its log under
+# the check's name.
+demo-clock_tree_control:
+	@mkdir -p $(DEMO_BUILD)/clock_tree_control
+	@$(call need,clock_tree,$(CLOCK_TREE_DESIGN))
+	@CHECK_DESIGN=$(CLOCK_TREE_DESIGN) DEMO_OUTPUT=$(DEMO_BUILD)/clock_tree_control/early_control.odb \
+		DEMO_SPEF=$(DEMO_BUILD)/clock_tree_control/early_control.spef $(PNR_RUN) $(DEMO_CASES)/clock_tree/early_control.tcl \
+		> $(DEMO_BUILD)/clock_tree_control/early_control.log 2>&1
+	@grep '^early_control:' $(DEMO_BUILD)/clock_tree_control/early_control.log
+	@$(MAKE) --no-print-directory clock_tree CHECKS_BUILD=$(DEMO_BUILD)/clock_tree_control \
+		CLOCK_TREE_DESIGN=$(DEMO_BUILD)/clock_tree_control/early_control.odb \
+		CLOCK_TREE_SPEF=$(DEMO_BUILD)/clock_tree_control/early_control.spef > $(DEMO_BUILD)/clock_tree_control.log 2>&1; \
+	status=$$?; grep '^clock_tree:' $(DEMO_BUILD)/clock_tree_control.log; \
+	if [ $$status -ne 0 ] && grep -q '^clock_tree: FAILED' $(DEMO_BUILD)/clock_tree_control.log \
+		&& grep -q 'clock_tree: control skew' $(DEMO_BUILD)/clock_tree_control.log; then \
+		echo "check-demos: clock_tree_control failed as expected"; \
+	else \
+		echo "check-demos: clock_tree_control did not fail as expected, see $(DEMO_BUILD)/clock_tree_control.log"; exit 1; \
+	fi
 
 # the busy window taken as idle and the idle one as full load
 demo-idle_power:
