@@ -1,0 +1,22 @@
+# the floorplan picture and the trunk plan, both from the routed DEF
+LAYOUT_LEFS ?= $(GDS_LEFS)
+PYTHON_EXE ?= python3
+
+FLOORPLAN_DEF ?= $(B)/final.def
+FLOORPLAN_PNG ?= doc/floorplan.png
+# the region report's cell groups; set empty, each cell takes the unit of the nearest register
+FLOORPLAN_GROUPS ?= build/report/cell_groups.csv
+
+TRUNK_PLAN_DEF ?= $(B)/final.def
+TRUNK_PLAN_LATENCY ?= build/report/clock_latency.csv
+TRUNK_PLAN_DOC ?= doc/trunk.rst
+
+.PHONY: floorplan-picture trunk-plan
+
+floorplan-picture: $(FLOORPLAN_DEF) $(FLOORPLAN_GROUPS) report/floorplan_picture.py
+	$(PYTHON_EXE) report/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(LAYOUT_LEFS) \
+		$(if $(FLOORPLAN_GROUPS),--groups $(FLOORPLAN_GROUPS)) --output $(FLOORPLAN_PNG)
+
+trunk-plan: $(TRUNK_PLAN_DEF) $(TRUNK_PLAN_LATENCY) report/trunk_plan.py
+	$(PYTHON_EXE) report/trunk_plan.py --def $(TRUNK_PLAN_DEF) --lef $(LAYOUT_LEFS) \
+		--latency $(TRUNK_PLAN_LATENCY) --doc $(TRUNK_PLAN_DOC)
