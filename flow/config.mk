@@ -57,11 +57,16 @@ export CTS_TRUNK_LAYERS = M6-M7
 
 # timing repair; the ports timed from the mean clock arrival get their shift hold from SLVT chains
 export SETUP_MARGIN = 5
-export HOLD_MARGIN = 10
+# the hold that detailed routing takes from the global-route estimate, plus what flat timing at the
+# chip level takes from paths inside the block
+export HOLD_MARGIN = 16
 # percent of the slew limit kept in hand, since detailed routes load some nets more than their estimate
 export SLEW_MARGIN = 10
 export HOLD_CELLS = HB*xp67_ASAP7_75t_*
 export SHIFT_HOLD_PORTS = eq_* sec_*
+# a chain stops where it would leave less setup than this, since detailed routing takes about 7 ps from
+# these port paths after the placement estimate
+export PORT_SETUP_MARGIN = 12
 export SHIFT_HOLD_CELL = BUFx4_ASAP7_75t_SL
 
 # finish; fill of every flavour, since a gap takes the implant of its row

@@ -102,10 +102,11 @@ foreach pin [loads $entry] {
 set height(control) [mean_y $control_pins]
 lassign [centre [$block findInst u_ckmux_ch.u_mux]] entry_x entry_y
 
-# trunk: one driver under the multiplexer and a spine down the centre line. The spine is drawn four
-# times as wide as the layer's own wire, since its resistance alone would spread the taps by 70 ps.
+# trunk: one driver under the multiplexer and a spine down the centre line. The spine is drawn five
+# times as wide as the layer's own wire, to cut the spread of the taps along it. The router draws a
+# width that is not in the layer's width table at the default width, and five times is in every table.
 add_buffer trunk_spine $trunk_cell $centre_x [expr {$entry_y - 2.0}] $entry clk_trunk
-create_ndr -name clock_trunk -width *4 -spacing *2
+create_ndr -name clock_trunk -width *5 -spacing *2
 assign_ndr -ndr clock_trunk -net clk_trunk
 
 # taps: each gate and its enable registers sit on a buffer of their own on the spine, at their region's

@@ -47,14 +47,14 @@ while {[llength $ports]} {
     set next {}
     foreach port $ports {
         set hold [expr {min([port_slack $port min shift_ss], [port_slack $port min shift_ff])}]
-        if {$hold >= $::env(HOLD_MARGIN) || [port_slack $port max func_ss] < $::env(SETUP_MARGIN)} continue
+        if {$hold >= $::env(HOLD_MARGIN) || [port_slack $port max func_ss] < $::env(PORT_SETUP_MARGIN)} continue
         set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0]
         set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == output"]]
         lassign [centre [inst_of $driver]] x y
         set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $::env(SHIFT_HOLD_CELL) \
             -location [list $x $y] -buffer_name shift_hold -net_name shift_hold]
         estimate_parasitics -placement
-        if {[port_slack $port max func_ss] < $::env(SETUP_MARGIN)} {
+        if {[port_slack $port max func_ss] < $::env(PORT_SETUP_MARGIN)} {
             remove_buffers [list $buffer]
             estimate_parasitics -placement
             continue
@@ -69,6 +69,7 @@ puts "$chained buffers in the shift hold chains"
 # the chains stand as they are, so that hold repair puts no slower cells on them
 foreach port $chain_ports {
     set net [get_nets -of_objects $port]
+    set_dont_touch $net
     while {1} {
         set load [lindex [get_pins -quiet -of_objects $net -filter "direction == input"] 0]
         if {$load eq ""} break
