@@ -102,7 +102,7 @@ bit         name              meaning
                               that had completed before the reset keeps its result)
 5           shadow_complete   the shadow set is complete and waits for a strobe
 6           strobe_miss       a strobe found the shadow set incomplete (sticky)
-7           grad_overrun      an event arrived while the update ran (sticky)
+7           grad_overrun      an in-sector step reached the gradient array while the update ran (sticky)
 8           ch_reset          clk_ch is in reset, as seen from hclk
 ==========  ================  =================================================================
 
@@ -149,7 +149,8 @@ SHADOW_WRITE or SHADOW_COMMIT during an update      the command waits until the 
 strobe during an update                             the set is incomplete: nothing loads and strobe_miss is set
 strobe with the set incomplete                      nothing loads and strobe_miss is set
 strobe while the regions are closed                 the strobe opens the update gate itself and loads normally
-in-sector event during an update                    not accumulated; grad_overrun is set
+in-sector event during an update                    not accumulated, but counted in the statistics; grad_overrun is
+                                                    set, and the update completes the shadow set
 configuration write during a push                   the write waits (HREADYOUT low) until the push is acknowledged,
                                                     then lands and starts another push
 MAINT_CMD write while a command is in flight        ERROR; the command in flight is not disturbed
@@ -163,6 +164,39 @@ maintenance command pending when hresetn falls      cancelled in clk_ch; hclk ta
 configuration or register read during any reset     reads return the register file's values
 of clk_ch
 ==================================================  ================================================================
+
+Broken sector timing
+--------------------
+
+The sector timing rules keep every step away from a running update and from closed regions. A stimulus
+that breaks them gets the outcomes below. Cycles are clk_ch cycles at the ports. L is the cycle of a
+sector's last in-sector det_valid, R the first cycle of a sector window (sec_gate high), and F the first
+cycle after it with sec_gate low.
+
+==================================  ====================================================================
+in-sector det_valid                 outcome
+==================================  ====================================================================
+in cycles L + 5 to L + 30           the step meets the update of the sector that ended in L. It adds
+                                    nothing to the accumulators and sets grad_overrun, and it counts in
+                                    the statistics and the mismatch count as usual.
+in cycles L + 1 to L + 4            not specified. Each accumulator may take the step into the running
+                                    update, into the next one, or into neither.
+in cycles R + 1 to F + A + 128      the data regions take the step, and it counts once, apart from the
+                                    case of a statistics command below.
+before R + 1 or after F + A + 128   the step counts nowhere and starts no update.
+==================================  ====================================================================
+
+The update's range ends at L + 2 EQ_TAPS + 10 in general, since it takes one accumulator a cycle. An
+update that meets steps is not disturbed. It takes the accumulators of its own sector, marks the shadow
+set complete, and a strobe 160 or more cycles after L loads that set as usual. The steps after cycle
+L + 30 accumulate for the next sector's update, which starts when that sector ends and replaces
+the set if no strobe has taken it.
+
+Steps still in flight when the regions close stay in the stopped pipeline and leave when the next sector
+window opens the regions. Until then the step at the extractor's output also waits in front of the
+statistics. Unless the statistics are frozen, a statistics command in that time finds no free cycle in
+its bank, so it waits for the sector window, and the waiting step counts again in every cycle of the
+wait. Software therefore opens a sector window before it reads the statistics after such a sector.
 
 SRAM behaviour
 --------------

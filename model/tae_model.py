@@ -10,6 +10,9 @@ START_GUARD = 16
 GATE_LEAD = 16
 GATE_TAIL = 8
 SECTOR_GAP = 40
+# an update meets the steps of cycles last + UPDATE_FIRST to last + 2 EQ_TAPS + UPDATE_LAST_OFFSET
+UPDATE_FIRST = 5
+UPDATE_LAST_OFFSET = 10
 
 COUNT_MAX = (1 << 20) - 1
 SUM_MAX = (1 << 28) - 1
@@ -70,6 +73,11 @@ class Config:
     @property
     def coefficient_count(self):
         return 2 * self.eq_taps + 4
+
+    def update_cycles(self, last):
+        """Port cycles whose in-sector steps reach the gradient array during the update of a sector
+        whose last in-sector det_valid is in cycle last."""
+        return range(last + UPDATE_FIRST, last + 2 * self.eq_taps + UPDATE_LAST_OFFSET + 1)
 
     def registers(self):
         """CTRL, ALIGN_DELAY, SURV_DELAY, THRESH, STEP and TGT_MAIN as written over the bus."""
@@ -351,8 +359,12 @@ def find_sectors(stimulus):
     return sectors
 
 
-def check_timing(config, stimulus, sectors=None):
-    """Sector timing rules and the strobe placements whose outcome the model can tell."""
+def check_timing(config, stimulus, sectors=None, short_gaps=False):
+    """Sector timing rules and the strobe placements whose outcome the model can tell.
+
+    With short_gaps set, det_valid may be low for fewer than SECTOR_GAP cycles, as long as no step
+    reaches the gradient array while the update starts to read the accumulators.
+    """
     if sectors is None:
         sectors = find_sectors(stimulus)
     problems = []
@@ -367,8 +379,12 @@ def check_timing(config, stimulus, sectors=None):
             if not stimulus[c].gate:
                 problems.append(f"sector at {first}: sec_gate low in cycle {c}")
                 break
-        if index and first - sectors[index - 1][1] - 1 < SECTOR_GAP:
-            problems.append(f"sector at {first}: det_valid low for less than {SECTOR_GAP} cycles")
+        if index:
+            gap = first - sectors[index - 1][1] - 1
+            if gap < UPDATE_FIRST - 1:
+                problems.append(f"sector at {first}: det_valid low for {gap} cycles, the update's start is not specified")
+            elif gap < SECTOR_GAP and not short_gaps:
+                problems.append(f"sector at {first}: det_valid low for less than {SECTOR_GAP} cycles")
     for c, cycle in enumerate(stimulus):
         if not cycle.strobe:
             continue
@@ -398,6 +414,7 @@ class Result:
     mismatches: int
     updates: int
     strobe_miss: bool = False
+    grad_overrun: bool = False
     sectors: list = field(default_factory=list)
     gradients: list = field(default_factory=list)
 
@@ -424,12 +441,13 @@ class _Ports:
         return signed(self.get(values, c) >> (8 * half), 8)
 
 
-def run(config, coefficients, stimulus, check=True):
+def run(config, coefficients, stimulus, check=True, short_gaps=False):
     """Run the engine over a stimulus, one Cycle a clk_ch cycle.
 
     coefficients: the values loaded by the setup strobe, in coefficient index order.
     With check set, a stimulus that breaks the sector timing rules, or places a strobe where the
-    outcome depends on the pipeline latency, raises TimingError.
+    outcome depends on the pipeline latency, raises TimingError. short_gaps lets sectors follow
+    each other closer than the rules allow, so that steps meet the update and set grad_overrun.
     """
     taps = config.eq_taps
     cursor = config.cursor
@@ -437,7 +455,7 @@ def run(config, coefficients, stimulus, check=True):
     delay = config.surv_delay
     sectors = find_sectors(stimulus)
     if check:
-        check_timing(config, stimulus, sectors)
+        check_timing(config, stimulus, sectors, short_gaps)
     ends = {last for _, last in sectors}
     ports = _Ports(stimulus)
 
@@ -454,11 +472,14 @@ def run(config, coefficients, stimulus, check=True):
     mismatches = 0
     updates = 0
     strobe_miss = False
+    grad_overrun = False
+    update_cycles = range(0)
     raw_low = WINDOW_LOW + cursor - (taps - 1)
     raw_high = SPAN - 1 + cursor
 
     def finish_sector(last):
-        nonlocal accumulators, pending, complete, updates
+        nonlocal accumulators, pending, complete, updates, update_cycles
+        update_cycles = config.update_cycles(last)
         values = update_coefficients(applied, accumulators, config)
         gradients.append((last, accumulators))
         accumulators = [0] * config.coefficient_count
@@ -496,9 +517,13 @@ def run(config, coefficients, stimulus, check=True):
             if not config.stats_freeze:
                 stats[event.context] = stats_add(stats[event.context], event.margin, config.thr_small)
 
-            weight = gradient_weight(event.margin, config.thr_grad)
-            if weight:
-                accumulators = accumulate(accumulators, gradient(extraction, raw, config, weight))
+            # a step that meets the update still counts in the statistics and the mismatches
+            if c in update_cycles:
+                grad_overrun = True
+            else:
+                weight = gradient_weight(event.margin, config.thr_grad)
+                if weight:
+                    accumulators = accumulate(accumulators, gradient(extraction, raw, config, weight))
 
         if c and stimulus[c - 1].valid and not cycle.valid:
             finish_sector(c - 1)
@@ -525,7 +550,7 @@ def run(config, coefficients, stimulus, check=True):
         finish_sector(len(stimulus) - 1)
 
     return Result(events=events, strobes=strobes, stats=stats, mismatches=mismatches, updates=updates,
-                  strobe_miss=strobe_miss, sectors=sectors, gradients=gradients)
+                  strobe_miss=strobe_miss, grad_overrun=grad_overrun, sectors=sectors, gradients=gradients)
 
 
 def read_hex(path):

@@ -182,17 +182,22 @@ def raw_word(reader, c):
 
 
 def constant_stimulus(config, sector, strobes, cycles, raw0=1, raw1=-2, best=15):
+    return sectors_stimulus(config, [sector], strobes, cycles, raw0, raw1, best)
+
+
+def sectors_stimulus(config, sectors, strobes, cycles, raw0=1, raw1=-2, best=15):
+    """Constant ports with det_valid in each (first, last) range of steps, and one sec_gate window over all."""
     samples = sum(TARGET)
     word = (samples & 0xFF) * 0x101
-    first, last = sector
+    gate_first, gate_last = sectors[0][0], sectors[-1][1]
     stimulus = []
     for c in range(cycles):
         step = c - config.align_delay
         stimulus.append(Cycle(
             raw0=raw_word(raw0, c), raw1=raw_word(raw1, c), y=word,
             surv=0xFFFFFFFF, best=best, dec=3,
-            valid=int(first <= step <= last),
-            gate=int(first - 16 <= c <= last + 7),
+            valid=int(any(first <= step <= last for first, last in sectors)),
+            gate=int(gate_first - 16 <= c <= gate_last + 7),
             strobe=int(c in strobes)))
     return stimulus
 
@@ -275,6 +280,57 @@ def test_strobe_with_undefined_outcome_is_refused():
     for strobe in (end + 40, sector[0] + config.align_delay + 3):
         with pytest.raises(TimingError):
             run(config, reset_coefficients(), constant_stimulus(config, sector, {strobe}, end + 240))
+
+
+def test_short_gap_sets_grad_overrun():
+    # THR_GRAD one above the margin of 312 gives every event the weight 1, so each accumulated event
+    # moves reader 0 by 3 x raw0 and reader 1 by 3 x raw1 with EQ_SHIFT 0
+    config = Config(ctrl=0x1, align_delay=20, surv_delay=9, thr_small=313, thr_grad=313, eq_shift=0,
+                    tgt_main=TARGET[0])
+    coefficients = [-480 + 7 * j for j in range(10)] + [480 - 7 * j for j in range(10)] + list(TARGET[1:])
+    gap = 10
+    sectors = [(30, 129), (140, 339)]
+    assert sectors[1][0] - sectors[0][1] - 1 == gap
+    ends = [last + config.align_delay for _, last in sectors]
+    strobes = {ends[0] + 160, ends[1] + 160}
+    stimulus = sectors_stimulus(config, sectors, strobes, ends[1] + 200, raw0=1, raw1=-1, best=0)
+
+    with pytest.raises(TimingError):
+        run(config, coefficients, stimulus)
+    result = run(config, coefficients, stimulus, short_gaps=True)
+
+    # The second sector's steps of cycles L + 11 to L + 30 meet the first update and are lost to the
+    # gradients alone. That update still completes, and the first strobe loads it in the second sector.
+    dropped = 30 - gap
+    assert list(config.update_cycles(ends[0])) == list(range(ends[0] + 5, ends[0] + 31))
+    assert result.grad_overrun
+    assert result.updates == 2
+    assert [strobe.miss for strobe in result.strobes] == [False, False]
+    first = list(coefficients)
+    for j in range(10):
+        first[j] += 3 * 100
+        first[10 + j] -= 3 * 100
+    second = list(first)
+    for j in range(10):
+        second[j] += 3 * (200 - dropped)
+        second[10 + j] -= 3 * (200 - dropped)
+    assert result.strobes[0].coefficients == first
+    assert result.strobes[1].coefficients == second
+    assert result.stats[127] == stats_entry(300, 312 * 300, 300)
+    assert result.mismatches == 300
+
+
+def test_gap_at_the_update_start_is_refused():
+    config = Config(ctrl=0x1, align_delay=20, surv_delay=9, tgt_main=TARGET[0])
+    for gap, refused in ((3, True), (4, False), (40, False)):
+        sectors = [(30, 129), (130 + gap, 229 + gap)]
+        stimulus = sectors_stimulus(config, sectors, set(), 229 + gap + 200)
+        if refused:
+            with pytest.raises(TimingError):
+                run(config, reset_coefficients(), stimulus, short_gaps=True)
+        else:
+            result = run(config, reset_coefficients(), stimulus, short_gaps=True)
+            assert result.grad_overrun == (gap < 30)
 
 
 def test_frozen_statistics_stay_clear():

@@ -1514,6 +1514,259 @@ module tb_dugong_tae;
     end
   endtask
 
+  // ports of a step on the ML rebuild of SATURATION_TARGET, as in the saturation sectors
+  function automatic void drive_ones(int level, int raw0, int raw1, logic [3:0] best);
+    eq_raw0 = {8'(raw0), 8'(raw0)};
+    eq_raw1 = {8'(raw1), 8'(raw1)};
+    eq_y = {8'(level), 8'(level)};
+    det_surv = '1;
+    det_best = best;
+    det_dec = 2'b11;
+  endfunction
+
+  function automatic int ones_level();
+    int level;
+    level = 0;
+    foreach (SATURATION_TARGET[i]) level += SATURATION_TARGET[i];
+    return level;
+  endfunction
+
+  function automatic int ones_margin();
+    int margin;
+    margin = 0;
+    foreach (SATURATION_TARGET[i]) margin += SATURATION_TARGET[i] * SATURATION_TARGET[i];
+    return (4 * margin) >>> 4;
+  endfunction
+
+  // THR_GRAD one above the margin gives every event the weight 1, EQ_SHIFT 0 adds the sums whole, and
+  // with raw samples of 1 and -1 each accumulated event moves reader 0 by +3 and reader 1 by -3
+  localparam int ONES_RAW [2] = '{1, -1};
+  localparam int ONES_STEP [2] = '{3, -3};
+
+  function automatic void ones_start(output int values[COEFS]);
+    for (int j = 0; j < EQ_TAPS; j++) begin
+      values[j] = -480 + 7 * j;
+      values[EQ_TAPS + j] = 480 - 7 * j;
+    end
+    for (int i = 0; i < 4; i++) values[EQ_COEFS + i] = SATURATION_TARGET[i + 1];
+  endfunction
+
+  function automatic void ones_update(int applied[COEFS], int events, output int values[COEFS]);
+    values = applied;
+    for (int n = 0; n < EQ_COEFS; n++) begin
+      values[n] = applied[n] + ONES_STEP[n / EQ_TAPS] * events;
+      if (values[n] > 511) values[n] = 511;
+      if (values[n] < -512) values[n] = -512;
+    end
+  endfunction
+
+  task automatic ones_setup(int values[COEFS], string what);
+    logic [31:0] configuration[6];
+    maint_result_t result;
+    int threshold;
+    threshold = ones_margin() + 1;
+    configuration = '{32'h1, 32'(SATURATION_ALIGN), 32'd32, {4'h0, 12'(threshold), 4'h0, 12'(threshold)}, 32'h0C00,
+                      32'(SATURATION_TARGET[0])};
+    write_configuration(configuration);
+    write_shadows(values);
+    maint_ok(OP_SHADOW_COMMIT, 0, '0, result);
+    strobe_and_check(values, what);
+    maint_ok(OP_STATS_CLEAR_ALL, 0, '0, result);
+    maint_ok(OP_FLAGS_CLEAR, 0, '0, result);
+    repeat (4) h_next();
+    reg_expect(ADDR_STATUS, 32'h0, (32'h1 << ST_GRAD_OVERRUN) | (32'h1 << ST_STROBE_MISS) | (32'h1 << ST_SHADOW_COMPLETE), what);
+  endtask
+
+  // every context but SATURATION_CONTEXT stays 0, and that one holds this many events of the margin
+  task automatic expect_ones_counted(longint events, string what);
+    maint_result_t result;
+    logic [63:0] entry;
+    int others;
+    others = 0;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      maint_ok(OP_STATS_READ, number, '0, result);
+      entry = {result.rdata1, result.rdata0};
+      if (number == SATURATION_CONTEXT) begin
+        if (longint'(entry[19:0]) != events || longint'(entry[47:20]) != events * ones_margin() || longint'(entry[63:48]) != events)
+          fail($sformatf("%s: context %0d reads count %0d sum %0d small %0d, expected %0d events of margin %0d", what,
+                         number, entry[19:0], entry[47:20], entry[63:48], events, ones_margin()));
+      end else if (entry !== 64'h0) begin
+        others++;
+      end
+    end
+    if (others > 0) fail($sformatf("%s: %0d other contexts counted events", what, others));
+  endtask
+
+  task automatic expect_diag(int mismatches, int updates, string what);
+    maint_result_t result;
+    maint_ok(OP_DIAG_READ, 0, '0, result);
+    if (int'(result.rdata0) != mismatches || int'(result.rdata1) != updates)
+      fail($sformatf("%s: DIAG_READ gives %0d mismatches and %0d updates, expected %0d and %0d", what,
+                     result.rdata0, result.rdata1, mismatches, updates));
+  endtask
+
+  // Two sectors with det_valid low for only OVERRUN_GAP cycles between them, so that the second
+  // sector's first steps reach the gradient array while the first update runs.
+  localparam int OVERRUN_STEPS [2] = '{100, 200};
+  localparam int OVERRUN_GAP = 10;
+  // in-sector steps of cycles L + 5 to L + 30 after a sector's last in-sector cycle L meet its update
+  localparam int UPDATE_FIRST = 5;
+  localparam int UPDATE_LAST = 2 * EQ_TAPS + 10;
+  localparam int LOAD_DISTANCE = 160;
+  // the flag's register, the STATUS synchronizer and one poll, in clk_ch cycles
+  localparam int OVERRUN_REACH = 40;
+
+  int phase_cycle = -1;
+
+  task automatic overrun_sectors();
+    int start[COEFS];
+    int loaded[2][COEFS];
+    maint_result_t result;
+    logic [31:0] status;
+    int first[2];
+    int last[2];
+    int strobe[2];
+    int dropped;
+    int updates;
+    int cycles;
+    int seen;
+
+    ones_start(start);
+    ones_setup(start, "coefficients before the short gap");
+    maint_ok(OP_DIAG_READ, 0, '0, result);
+    updates = int'(result.rdata1);
+
+    first[0] = 16 + SATURATION_ALIGN;
+    last[0] = first[0] + OVERRUN_STEPS[0] - 1;
+    first[1] = last[0] + OVERRUN_GAP + 1;
+    last[1] = first[1] + OVERRUN_STEPS[1] - 1;
+    foreach (strobe[k]) strobe[k] = last[k] + LOAD_DISTANCE;
+    cycles = strobe[1] + 8;
+
+    // the first strobe falls in the second sector and loads the first update, the second loads the
+    // second update, which starts from the first one's values and lacks the steps that met it
+    dropped = 0;
+    for (int c = first[1]; c <= last[1]; c++) if (c >= last[0] + UPDATE_FIRST && c <= last[0] + UPDATE_LAST) dropped++;
+    if (dropped == 0) give_up("no step of the second sector meets the first update");
+    if (strobe[0] >= last[1] - 16) give_up("the first strobe after the short gap is not inside the second sector");
+    ones_update(start, OVERRUN_STEPS[0], loaded[0]);
+    ones_update(loaded[0], OVERRUN_STEPS[1] - dropped, loaded[1]);
+
+    seen = -1;
+    fork
+      for (int c = 0; c < cycles; c++) begin
+        ch_next();
+        phase_cycle = c;
+        drive_ones(ones_level(), ONES_RAW[0], ONES_RAW[1], 4'h0);
+        sec_gate = (c <= last[1] - SATURATION_ALIGN + 8);
+        det_valid = (c >= first[0] && c <= last[0]) || (c >= first[1] && c <= last[1]);
+        sec_strobe = (c == strobe[0] || c == strobe[1]);
+        foreach (strobe[k]) begin
+          if (c == strobe[k] + 3) expect_outputs(loaded[k], 1, 0, $sformatf("strobe %0d after the short gap, edge 3", k));
+          if (c == strobe[k] + 4) expect_outputs(loaded[k], 1, 1, $sformatf("strobe %0d after the short gap, edge 4", k));
+        end
+      end
+      begin
+        wait_status(32'h1 << ST_GRAD_OVERRUN, 32'h1 << ST_GRAD_OVERRUN, 400, "grad_overrun after the short gap", status);
+        seen = phase_cycle;
+      end
+    join
+    ch_next();
+    ports_quiet();
+    $display("short gap of %0d cycles: %0d steps met the update, grad_overrun seen in cycle %0d, %0d after the first of them",
+             OVERRUN_GAP, dropped, seen, seen - first[1]);
+    if (seen >= 0 && (seen <= first[1] || seen > first[1] + OVERRUN_REACH))
+      fail($sformatf("grad_overrun seen in cycle %0d, the first step to meet the update was driven in cycle %0d", seen, first[1]));
+
+    ch_wait(SATURATION_ALIGN + 300);
+    reg_expect(ADDR_STATUS, 32'h1 << ST_GRAD_OVERRUN, (32'h1 << ST_GRAD_OVERRUN) | (32'h1 << ST_STROBE_MISS) | (32'h1 << ST_SHADOW_COMPLETE),
+               "after the short gap");
+    expect_coef_reads(loaded[1], loaded[1], "after the short gap");
+    expect_ones_counted(OVERRUN_STEPS[0] + OVERRUN_STEPS[1], "after the short gap");
+    expect_diag(OVERRUN_STEPS[0] + OVERRUN_STEPS[1], updates + 2, "after the short gap");
+
+    maint_ok(OP_FLAGS_CLEAR, 0, '0, result);
+    repeat (4) h_next();
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1 << ST_GRAD_OVERRUN, "grad_overrun after FLAGS_CLEAR");
+  endtask
+
+  // The data regions take the decisions of cycles R + 1 to F + A + 128, R being the first cycle of a
+  // sector window and F the first cycle after it with sec_gate low. Decisions that start before the
+  // window, and a sector whose decisions run on past the tail, break the lead and tail rules on
+  // purpose. Only then does a region that stays open while it should be closed show at the ports,
+  // as steps counted outside that range or as the event held at the extractor's output when the
+  // regions close, counted again while it waits there.
+  localparam int OPEN_STEPS = 100;
+  localparam int OPEN_RISE = 60;
+  localparam int LATE_FALL = 16 + SATURATION_ALIGN + 40;
+  localparam int LATE_STEPS = 200;
+  localparam int CLOSED_WAIT = 2000;
+  localparam int TAIL_CYCLES = 128;
+
+  task automatic closed_regions();
+    int start[COEFS];
+    maint_result_t result;
+    int updates;
+    int open_last;
+    int counted;
+    longint total;
+
+    ones_start(start);
+    ones_setup(start, "coefficients before the closed regions");
+    maint_ok(OP_DIAG_READ, 0, '0, result);
+    updates = int'(result.rdata1);
+    ch_wait(SATURATION_ALIGN + 300);
+
+    // Decisions from cycle 0 and a window of ten cycles from OPEN_RISE. The first steps after it are
+    // rebuilt from stale samples, so only the sum over all contexts is known.
+    for (int c = 0; c < OPEN_STEPS; c++) begin
+      ch_next();
+      drive_ones(ones_level(), ONES_RAW[0], ONES_RAW[1], 4'h0);
+      sec_gate = (c >= OPEN_RISE && c < OPEN_RISE + 10);
+      det_valid = 1'b1;
+    end
+    ch_next();
+    ports_quiet();
+    ch_wait(SATURATION_ALIGN + 300);
+    total = 0;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      maint_ok(OP_STATS_READ, number, '0, result);
+      total += longint'(result.rdata0[19:0]);
+    end
+    counted = OPEN_STEPS - (OPEN_RISE + 1);
+    if (total != counted)
+      fail($sformatf("%0d events counted from decisions of cycles 0 to %0d with sec_gate high from cycle %0d, expected %0d",
+                     total, OPEN_STEPS - 1, OPEN_RISE, counted));
+    maint_ok(OP_STATS_CLEAR_ALL, 0, '0, result);
+    maint_ok(OP_FLAGS_CLEAR, 0, '0, result);
+
+    // a legal lead, then decisions for LATE_STEPS cycles after the regions close
+    open_last = LATE_FALL + SATURATION_ALIGN + TAIL_CYCLES;
+    counted = open_last - (16 + SATURATION_ALIGN) + 1;
+    for (int c = 0; c <= open_last + LATE_STEPS; c++) begin
+      ch_next();
+      drive_ones(ones_level(), ONES_RAW[0], ONES_RAW[1], 4'h0);
+      sec_gate = (c < LATE_FALL);
+      det_valid = (c >= 16 + SATURATION_ALIGN);
+    end
+    ch_next();
+    ports_quiet();
+    ch_wait(CLOSED_WAIT);
+
+    // a window with no decisions opens the regions, and the steps held in them leave
+    for (int c = 0; c < 24; c++) begin
+      ch_next();
+      sec_gate = 1'b1;
+    end
+    ch_next();
+    sec_gate = 1'b0;
+    ch_wait(SATURATION_ALIGN + 300);
+
+    expect_ones_counted(counted, "after the decisions past the tail");
+    expect_diag(counted, updates + 2, "after the decisions past the tail");
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1 << ST_GRAD_OVERRUN, "after the decisions past the tail");
+  endtask
+
   // tests
   initial begin
     string load;
@@ -1584,6 +1837,8 @@ module tb_dugong_tae;
         end
       end
     end
+    if (test_name == "gaps") overrun_sectors();
+    if (test_name == "lead") closed_regions();
     if (test_name == "limits") saturate_statistics();
     finish_run();
   end
