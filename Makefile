@@ -146,9 +146,12 @@ FINAL_CHECKS = SCAN_DESIGN=$(B)/6_final.odb GATING_DESIGN=$(B)/6_final.odb VT_DE
 	UTILIZATION_DEF=$(B)/final.def CLOCK_TREE_DESIGN=$(B)/6_final.odb CLOCK_TREE_SPEF=$(B)/6_final.spef \
 	IDLE_POWER_DESIGN=$(B)/6_final.odb IDLE_POWER_SPEF=$(B)/6_final.spef CHECKS_BUILD=build/checks_final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds the run to the release bars
+SIGNOFF_FLAGS ?=
+
 signoff: $(B)/final.gds $(B)/final.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
