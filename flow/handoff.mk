@@ -1,18 +1,63 @@
-# hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints.
-# The views are written from the constraints without the port drivers, since a driver would be counted
-# into every arc, and each corner in a session of its own.
+# hand-off views: database, GDS, abstract, a timing view for each corner, netlist, parasitics and
+# constraints. The timing views are written from the constraints without the port drivers, since a
+# driver would be counted into every arc, and each corner in a session of its own. They are timed on
+# sign-off's parasitics, which the hand-off also carries, so that a top times the block as sign-off did.
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(B)/6_final.odb
 HANDOFF_GDS ?= $(B)/final.gds
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_SPEF_SS ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+HANDOFF_SPEF_TT ?= $(HANDOFF_SIGNOFF)/parasitics/TT.spef
+HANDOFF_SPEF_FF ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
+HANDOFF_CHECK ?= build/handoff_check
 
-handoff: $(HANDOFF_DB) $(HANDOFF_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+# sign-off picks the register nearest the mean clock arrival in each corner's session and audits the
+# constraints at SS, so the hand-off constraints carry the registers picked at SS
+HANDOFF_ARRIVAL_CORNER = SS
+
+.PHONY: handoff-check
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT) $(HANDOFF_SPEF_FF) \
+		flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_session.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/logs/views.sdc
+	HANDOFF_CORNER=$(HANDOFF_ARRIVAL_CORNER) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF_$(HANDOFF_ARRIVAL_CORNER)) \
+		HANDOFF_SOURCE_SDC=$(SDC_FUNC) HANDOFF_PROBE=$(HANDOFF)/logs/func_probe.sdc HANDOFF_OUT=$(HANDOFF)/dugong_tae_func.sdc \
+		$(PNR_RUN) -log $(HANDOFF)/logs/func_sdc.log flow/handoff_sdc.tcl > /dev/null \
+		|| { tail -3 $(HANDOFF)/logs/func_sdc.log; exit 1; }
+	grep 'mean arrival of' $(HANDOFF)/logs/func_sdc.log
+	grep -v '^set_driving_cell' $(HANDOFF)/dugong_tae_func.sdc > $(HANDOFF)/logs/views.sdc
 	for corner in SS TT FF; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF)/logs/views.sdc \
-			$(PNR_RUN) -log $(HANDOFF)/logs/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+		spef=$(HANDOFF_SPEF_SS); test $$corner = TT && spef=$(HANDOFF_SPEF_TT); test $$corner = FF && spef=$(HANDOFF_SPEF_FF); \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$$spef HANDOFF_SDC=$(HANDOFF)/logs/views.sdc \
+			$(PNR_RUN) -log $(HANDOFF)/logs/$$corner.log flow/handoff.tcl > /dev/null \
+			|| { tail -3 $(HANDOFF)/logs/$$corner.log; exit 1; }; \
 	done
+	cp $(HANDOFF_DB) $(HANDOFF)/dugong_tae.odb
 	cp $(HANDOFF_GDS) $(HANDOFF)/dugong_tae.gds
-	cp $(SDC_FUNC) $(HANDOFF)/dugong_tae_func.sdc
+	cp $(HANDOFF_SPEF_SS) $(HANDOFF)/dugong_tae.spef
 	cp $(SDC_SHIFT) $(HANDOFF)/dugong_tae_shift.sdc
+
+# the views read back: abstract against GDS, the timing views against the netlist, both modes'
+# constraints in fresh sessions, and the port slacks of a top of each timing view against sign-off's
+handoff-check: flow/handoff_check.tcl flow/handoff_views.py flow/handoff_session.tcl
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	python3 flow/handoff_views.py top $(HANDOFF)/dugong_tae.v $(HANDOFF_CHECK)/top.v
+	for corner in SS TT FF; do \
+		HANDOFF_STEP=netlist HANDOFF_CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_CHECK_SDC=$(HANDOFF)/dugong_tae_func.sdc \
+			HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/func_$$corner.tsv \
+			$(PNR_RUN) -log $(HANDOFF_CHECK)/func_$$corner.log flow/handoff_check.tcl > /dev/null \
+			|| { tail -3 $(HANDOFF_CHECK)/func_$$corner.log; exit 1; }; \
+		HANDOFF_STEP=top HANDOFF_CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_TOP=$(HANDOFF_CHECK)/top.v \
+			HANDOFF_ARRIVALS=$(HANDOFF_CHECK)/func_$$corner.tsv HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/top_$$corner.tsv \
+			$(PNR_RUN) -log $(HANDOFF_CHECK)/top_$$corner.log flow/handoff_check.tcl > /dev/null \
+			|| { tail -3 $(HANDOFF_CHECK)/top_$$corner.log; exit 1; }; \
+	done
+	HANDOFF_STEP=constraints HANDOFF_CORNER=SS HANDOFF=$(HANDOFF) HANDOFF_CHECK_SDC=$(HANDOFF)/dugong_tae_shift.sdc \
+		HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/shift_SS.tsv \
+		$(PNR_RUN) -log $(HANDOFF_CHECK)/shift_SS.log flow/handoff_check.tcl > /dev/null \
+		|| { tail -3 $(HANDOFF_CHECK)/shift_SS.log; exit 1; }
+	python3 flow/handoff_views.py check --views $(HANDOFF) --check $(HANDOFF_CHECK) \
+		--signoff-timing $(HANDOFF_SIGNOFF)/timing/func --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--constraints func_SS func_TT func_FF shift_SS

@@ -1,3 +1,4 @@
+source flow/handoff_session.tcl
 set platform $::env(PLATFORM_DIR)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
@@ -11,26 +12,15 @@ foreach macro $::env(MACRO_MASTERS) {
 }
 
 # one corner in each session, since a view written with several loaded takes the slow delays
-set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach flavour {RVT LVT SLVT} {
-    foreach {group stamp} $stamps {
-        set name $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$stamp.lib
-        if {[file exists $name.gz]} {
-            read_liberty $name.gz
-        } else {
-            read_liberty $name
-        }
-    }
-}
-foreach macro $::env(MACRO_MASTERS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+foreach library [corner_libraries $corner] {
+    read_liberty $library
 }
 
 read_db $::env(HANDOFF_DB)
+read_quietly read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_quietly read_sdc $::env(HANDOFF_SDC)
+read_quietly report_worst_slack -max
 
 write_timing_model -library_name dugong_tae_[string tolower $corner] $out/dugong_tae_[string tolower $corner].lib
 
@@ -38,5 +28,4 @@ write_timing_model -library_name dugong_tae_[string tolower $corner] $out/dugong
 if {$corner eq "SS"} {
     write_abstract_lef $out/dugong_tae.lef
     write_verilog $out/dugong_tae.v
-    write_spef $out/dugong_tae.spef
 }
