@@ -142,9 +142,10 @@ $(B)/eco_final.gds: $(B)/7_eco.odb flow/gds_merge.py
 
 # the whole sign-off of the routed block, then the block checks on the same layout; both must pass
 SIGNOFF_OUT ?= build/signoff/dugong_tae
+# the clock-tree and power checks read sign-off's extraction of the layout
 FINAL_CHECKS = SCAN_DESIGN=$(B)/6_final.odb GATING_DESIGN=$(B)/6_final.odb VT_DEF=$(B)/final.def \
-	UTILIZATION_DEF=$(B)/final.def CLOCK_TREE_DESIGN=$(B)/6_final.odb CLOCK_TREE_SPEF=$(B)/6_final.spef \
-	IDLE_POWER_DESIGN=$(B)/6_final.odb IDLE_POWER_SPEF=$(B)/6_final.spef CHECKS_BUILD=build/checks_final
+	UTILIZATION_DEF=$(B)/final.def CLOCK_TREE_DESIGN=$(B)/6_final.odb CLOCK_TREE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	IDLE_POWER_DESIGN=$(B)/6_final.odb IDLE_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CHECKS_BUILD=build/checks_final
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release holds the run to the release bars
 SIGNOFF_FLAGS ?=

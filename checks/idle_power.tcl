@@ -29,41 +29,8 @@ proc window_power {name saif} {
     return [list $sequential $combinational $clock [expr {$sequential + $combinational + $clock}]]
 }
 
-# standard-cell power by region, from the first part of each instance's name. Synthesis numbers its
-# gates and the layout names its buffers, so those count as other, and a region's figure is mostly its
-# registers.
-set units {u_align u_surv u_extract u_stats u_grad u_update u_detport u_ctrl u_ahb}
-proc unit_power {} {
-    set sums [dict create]
-    foreach unit [concat $::units gates other] {
-        dict set sums $unit 0.0
-    }
-    foreach cell [get_cells *] {
-        set master [get_property $cell ref_name]
-        if {[string match fake* $master] || [string match FILLER* $master] || [string match DECAP* $master] || [string match TAPCELL* $master]} continue
-        set name [get_full_name $cell]
-        set unit [lindex [split $name .] 0]
-        if {[string match u_cg_* $unit]} {
-            set unit gates
-        } elseif {$unit ni $::units} {
-            set unit other
-        }
-        dict set sums $unit [expr {[dict get $sums $unit] + 1e3 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
-    }
-    return $sums
-}
-
 set idle [window_power $::env(IDLE_WINDOW) $::env(IDLE_SAIF)]
-set idle_units [unit_power]
 set busy [window_power $::env(BUSY_WINDOW) $::env(BUSY_SAIF)]
-set busy_units [unit_power]
-
-puts [format "idle_power: %-10s %10s %10s %7s" region "idle mW" "busy mW" share]
-dict for {unit idle_unit} $idle_units {
-    set busy_unit [dict get $busy_units $unit]
-    set unit_share [expr {$busy_unit > 0 ? 100.0 * $idle_unit / $busy_unit : 0.0}]
-    puts [format "idle_power: %-10s %10.3f %10.3f %6.1f%%" $unit $idle_unit $busy_unit $unit_share]
-}
 
 puts [format "idle_power: %-10s %-6s %10s %13s %8s %8s" taken window sequential combinational clock cells]
 foreach {role window power} [list idle $::env(IDLE_WINDOW) $idle "full load" $::env(BUSY_WINDOW) $busy] {
