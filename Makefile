@@ -124,9 +124,9 @@ $(B)/final.gds: $(B)/6_final.odb flow/gds_merge.py
 $(B)/final.png: $(B)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1
 
-# the picture of the layout for the documents, at a third of the stages' resolution
+# the routed layout for the run records, at a third of the stages' resolution
 layout-picture: $(B)/6_final.odb flow/picture.tcl
-	PICTURE_DEF=$(B)/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) flow/picture.tcl \
+	PICTURE_DEF=$(B)/final.def PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) flow/picture.tcl \
 		> $(FLOW_LOGS)/layout_picture.log 2>&1
 
 # repairs on the routed design, with its own final DEF, netlist and GDS

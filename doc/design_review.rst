@@ -61,15 +61,16 @@ First review
      - The det_tgt output path fails with RVT cells or 170 ps of insertion.
      - serious
      - Detector-port group on an early LVT branch at about 130 ps; one register hop into it.
-     - whole sign-off of the routed block (run record "Routed block signed off"): slack in func at SS,
-       TT and FF, with det_tgt's output paths; the clock-tree check gives the early branch 124 to 127 ps
+     - whole sign-off of the routed block (run record "Closure of the signed-off block"): slack in func
+       at SS, TT and FF, with det_tgt's output paths (+35.7 ps at SS); the clock-tree check gives the
+       early branch 127 ps
    * - R8
      - Port registers far from their clock's mean arrival fail the sign-off rule in some mode.
      - serious
      - Detector-port registers listed as clocked apart for pin timing; every other port register at the
        regions' mean; the hclk tree matched in shift.
      - whole sign-off of the routed block: the clocks check, which holds every port register but the
-       listed detector group within 47 ps of the mean in both modes (port skew 20.4 ps)
+       listed detector group within 47 ps of the mean in both modes (port skew 34.0 ps)
    * - R9
      - The kit's macro models do not match their views.
      - minor
@@ -84,7 +85,8 @@ First review
      - Hold from the early detector group into the late regions needs about 140 ps at FF.
      - minor
      - Delay cells released for hold repair only.
-     - whole sign-off of the routed block: hold in func at FF (+9.2 ps)
+     - whole sign-off of the routed block: hold in func at FF (+10.2 ps), and the path-class report
+       (between regions +10.2 ps)
 
 Second review
 -------------
@@ -138,3 +140,59 @@ Second review
      - sec_gate must rise at least 16 cycles before the first sample and fall at least 8 after the last.
      - lead (exactly at the minimum lead, with events that reach the oldest samples); it fails when the
        regions open 8 or more cycles late, and the RTL has 7 cycles of slack in the lead
+
+Review of the signed-off block
+------------------------------
+
+The routed block of commit b86b787 was reviewed against the specification and the chip level's needs.
+The layout of commit e42ebd1 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The clock-tree check holds only the six regions to 80 ps of skew. The control group read 187 ps,
+       because its figure mixed the enable registers on the taps with the group's own registers, and
+       the detector-port group had no skew bar.
+     - serious
+     - The enable registers count with their gates on the trunk; the control and detector-port groups are
+       held to 80 ps; each group prints its registers and macro clock pins.
+     - clock-tree check (control 1.6 ps, detector port 0.9 ps) and its new demonstration
+   * - L2
+     - Flat timing at the chip level reads hold on paths inside the block 4 to 6 ps worse than the block
+       alone, and the block kept +4.5 ps in shift at FF.
+     - serious
+     - Hold repair keeps 16 ps in the flow; the path-class report fails any internal path under +6 ps.
+     - whole sign-off and path-class report (+6.5 ps in shift, +10.2 ps in func)
+   * - L3
+     - The trunk's rule asked a width that is not in the M6 and M7 width tables, so the spine was routed at
+       the default width, against the comment that described it.
+     - minor
+     - The rule asks five times the default width, which every table holds.
+     - trunk plan (0.160 um drawn), sign-off's routing and DRC
+   * - L4
+     - Two floorplan fixes (macro pins off the M5 tracks, no buffer on scan_clk) were made in the
+       clock-tree stage, where no floorplan check sees them.
+     - minor
+     - Macro placement and placement make them; the floorplan check holds both.
+     - floorplan check in CI, which fails the earlier placement
+   * - L5
+     - grad_overrun cannot be set within the rules, no run sets it, and what a broken gap does was not
+       specified.
+     - minor
+     - The interface document states the outcome of broken sector timing.
+     - gaps (a phase with a 10-cycle gap)
+   * - L6
+     - A gate enable that keeps a region open against the specification's table is not seen at the ports
+       (two surviving mutants).
+     - minor
+     - None in the design. The enables reach no port, so the bench checks what each window counts.
+     - lead (a phase with decisions before the window and past its tail); the align and surv enables
+       stay unchecked
+

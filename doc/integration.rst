@@ -3,7 +3,10 @@ Integration notes
 
 Dugong-TAE is delivered as a hardened block, ``dugong_tae``, with its views built by ``make handoff``
 from the routed database. The engine's function, ports and registers are specified in the plan and the
-interface document. This note gives what the chip level needs to place, connect and time it.
+interface document. This note gives what the chip level needs to place, connect, power and time it. The
+figures come from the layout built from commit e42ebd1 and its whole sign-off (run record
+``runs/closure.rst``), and figures marked (est.) rest on the kit's typical-only SRAM views or on the
+specification's power per macro.
 
 Views
 -----
@@ -11,54 +14,97 @@ Views
 =====================================  ===================================================================
 file in ``build/handoff/``             contents
 =====================================  ===================================================================
+``dugong_tae.odb``                     routed database
 ``dugong_tae.gds``                     layout, merged with the kit's cells; the SRAM macros are LEF views
-``dugong_tae.lef``                     abstract: outline, pins, obstructions on M1 to M7
+``dugong_tae.lef``                     abstract: outline, pins, obstructions
 ``dugong_tae_ss.lib``, ``_tt``,        timing views at SS, TT and FF, each written in a session of its own
-``_ff``
+``_ff``                                on sign-off's parasitics
 ``dugong_tae.v``                       routed netlist with scan
-``dugong_tae.spef``                    extracted parasitics of the routed block
+``dugong_tae.spef``                    sign-off's extracted parasitics of the routed block
 ``dugong_tae_func.sdc``,               the block's constraints in the functional and shift modes
 ``dugong_tae_shift.sdc``
 =====================================  ===================================================================
 
-The timing views come from the functional constraints without the port drivers, so that the driver of
-the clock port is not counted into every arc. They are abstracts of the block's own paths. The SRAM
-views of the kit are typical only, so every figure that passes through a macro is an estimate.
+The timing views are written from the functional constraints without the port drivers, so that the
+driver of the clock port is not counted into every arc. They hold the functional mode only, so scan_clk
+is not a clock pin of the views. The hand-off functional SDC names the reference register of each mean
+clock arrival (``-reference_pin``) in place of the sign-off helper that the project's own constraints
+call, so it loads with the hand-off netlist and the kit's Liberty alone. ``make handoff-check`` reads
+every view back. Its port slacks from the Liberty views lie within 1.2 ps of sign-off's for each
+interface at SS, TT and FF.
 
-Placement and supplies
-----------------------
+Placement and routing
+---------------------
 
-The block is a rectangle 1.5 times as tall as it is wide. Its pins sit on the edges that face the units
-it serves: the detector on the east, the equalizer on the west, the sector strobes, the AHB-Lite port and
-the resets on the south, and the clocks and scan ports at the middle of the north edge. Signals use M1 to
-M7. VDD and VSS are M9 straps of the block, which the chip grid must reach from above. The static IR drop
-of the specification (3% a rail) is shared between the block and the chip grid.
+The block is a rectangle of 118.368 x 177.120 um. Its pins sit on the edges that face the units it
+serves: the detector on the east, the equalizer on the west, the sector strobes, the AHB-Lite port and
+the resets on the south, and the clocks and scan ports at the middle of the north edge. The eq_raw* and
+eq_y pins beside the alignment macros are on M6, and the other signal pins on M4 to M7.
 
-Clocks and resets
------------------
+Signals are routed on M2 to M7, and M1 only reaches the cells' pins. M8 and M9 carry the supply grid.
+The abstract lists the block's own shapes on M1 to M9 as obstructions, shape by shape, so a route over
+the block can only pass between them.
 
-clk_ch and hclk are asynchronous, and every crossing between them is inside the block. scan_clk reaches
-both trees only in the shift mode (test_mode high). The detector-port registers are clocked early, on
-their own branch, so the detector budgets (610 ps in and out from the clock at the pin) hold when the
-detector's clock pin and clk_ch's pin share one source without skew. Every other port is timed from the
-mean clock arrival of its domain.
+Supplies and IR drop
+--------------------
 
-rst_ch_n may be asserted and released at any time; it is synchronized inside the block. hresetn must be
-released synchronously to hclk, as AHB-Lite requires. Either reset may be applied alone.
+VDD and VSS are the block's M9 straps (10 pin shapes of VDD, 11 of VSS), which the chip grid must reach
+from above. With ideal supplies at those pins and the workload's power, the static drop inside the block
+is 14.2 mV, 2.03% of the supply (est.). That is two thirds of the specification's 3% a rail, which the
+block and the chip grid share, so the grid above may drop at most 0.97% at the block's pins.
+
+Clocks
+------
+
+======================================  =========  =========  ===============================================
+clock figure                            SS         FF         note
+======================================  =========  =========  ===============================================
+clk_ch mean arrival at the registers    262 ps     163 ps     the eq_* and sec_* budgets count from it
+hclk mean arrival at the registers      106 ps     62 ps      the h* budgets count from it
+scan_clk mean arrival, shift            264 ps     163 ps     the shift budgets count from the pin
+detector-port registers (early branch)  127 ps     78 ps      the det_* budgets count from the pin
+======================================  =========  =========  ===============================================
+
+The detector-port registers are clocked early on their own branch, so the detector budgets (610 ps in
+and out from the clock at the pin) hold when the detector's clock pin and clk_ch's pin share one source
+without skew. The clock pins load their drivers with 0.71 fF (clk_ch), 4.86 fF (hclk) and 2.42 fF
+(scan_clk) in the SS view. clk_ch and hclk are asynchronous, and every crossing between them is inside
+the block. scan_clk reaches both trees only in the shift mode (test_mode high).
+
+Resets
+------
+
+rst_ch_n may be asserted and released at any time, and it is synchronized inside the block. hresetn
+must be released synchronously to hclk, as AHB-Lite requires. Either reset may be applied alone, and
+the interface document gives what each does. No transfer is accepted while the logic behind the port is
+in reset.
 
 Channel controller
 ------------------
 
-sec_gate must rise at least 16 clk_ch cycles before the first sample of a sector reaches the block, and
-fall at least 8 cycles after the last, because the regional clock gates need time to open and the first
-window reaches back into the samples before the sector. The specification gives the other sector timing
-rules, among them the shortest gap for which the new target reaches det_tgt within four cycles of the
-strobe.
+The channel controller must keep the sector timing rules of the plan (sector timing): sec_gate rises at
+least 16 clk_ch cycles before the first sample of a sector and falls at least 8 after the last, two
+sectors are at least 40 cycles apart, and a strobe that loads a sector's update comes at least 160 cycles
+after its last in-sector step. The interface document gives the outcomes when the rules are broken.
 
 Test
 ----
 
 Shift mode holds test_mode and scan_en high and clocks scan_clk at up to 100 MHz. The 16 chains are
-stitched by placement: chains 0 to 14 hold the clk_ch registers (480 or 481 flops) and chain 15 the hclk
-ones (246). The kit's scan flop has only an inverting output, which feeds the next flop, so a bit that
-passes a chain is inverted once for each flop of it.
+stitched by placement: chains 0 to 14 hold the clk_ch registers (480 flops each, 481 in chains 7 and
+14) and chain 15 the hclk ones (246). The kit's scan flop has only an inverting output, which feeds the
+next flop, so a bit that passes a chain is inverted once for each flop of it.
+
+Power
+-----
+
+=============================================  ==========  ====================================
+condition                                      power       source
+=============================================  ==========  ====================================
+workload at full rate, whole block (est.)      98.1 mW     sign-off power, at TT
+of which the nine SRAM macros (est.)           61.5 mW     the SRAM views
+standard cells, full load                      30.4 mW     region report, at SS
+standard cells, idle between sectors           1.64 mW     region report, at SS (5.4%)
+=============================================  ==========  ====================================
+
+The idle figure counts the standard cells only, since the SRAM views give no idle power.

@@ -408,11 +408,14 @@ group, about 4% of the clk_ch registers, so at least 90% sit behind regional gat
 Hold from the early detector group into the late regions (about 140 ps at FF) is met with delay cells,
 which are released from the dont-use list for hold repair only.
 
+The trunk as built, with the position of every tap and gate and the latency of each tap at SS and FF,
+is given in the clock trunk reference (``doc/trunk.rst``).
+
 Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 54% utilization of cells and macros
-at first placement. Signals use M1 to M7, M8 and M9 carry power, and the block's supply pins are its M9
+at first placement. Signals use M1 to M7 (the router keeps M1 for pin access), M8 and M9 carry power, and the block's supply pins are its M9
 straps.
 
 The synthesized cells take 6,514 um2, the scan flops add 543 um2 and the nine macros 3,581 um2, so 54%

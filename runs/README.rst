@@ -18,13 +18,18 @@ signoff, first         84500e3   whole sign-off          +3.5       0          -
 finish                 b86b787   clock trees             +1.5       0          +10.2     n/a       n/a    n/a     n/a
 finish                 b86b787   detailed route, final   +1.7       0          +4.0      0         0      52,566  57.8% util
 signoff, whole         b86b787   whole sign-off, PASS    +7.2       0          +2.9      0         0      52,566  57.8% util
+closure 1              6033252   sign-off slack, FAIL    -1.5       -4.3       +8.8      n/a       n/a    n/a     n/a
+closure 2              6033252   detailed route, final   -3.6       -33.5      +2.3      n/a       n/a    n/a     n/a
+closure 3              91a1038   sign-off slack, DRC     +6.7       0          +2.2      15        0      52,417  57.7% util
+signoff, whole         e42ebd1   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
 trees on, hold is the worst of both modes at FF, and the flow's own figures (finish rows) come from its
 extraction with both modes loaded; the sign-off rows come from sign-off's own extraction, one mode and
 corner at a time. Overflow is the global route's after its extra iterations (2,064 tracks on the first
-pass). DRC counts the markers that sign-off judges, beyond those that a stock block has.
+pass of b86b787, 1,437 on that of e42ebd1), and the detailed router cleared what was left. DRC counts
+the markers that sign-off judges, beyond those that a stock block has.
 
 Records
 -------
@@ -38,4 +43,10 @@ record                             decided
 ``own_checks.rst``                 the block checks and their failure demonstrations
 ``first_signoff.rst``              shift hold repair, M8 and M9 at 10.8 um, the two DRC markers
 ``signoff_pass.rst``               the routed block signed off, with the block checks
+``closure.rst``                    hold kept for the chip level, clock groups, error cases
+``handoff.rst``                    the region report and the hand-off views read back
 =================================  ==========================================================
+
+The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
+16 ps from the work tree; run 2 with ``PORT_SETUP_MARGIN`` as well), and run 2's figures are the flow's
+own. ``layout.png`` is the routed layout of commit e42ebd1.

@@ -121,11 +121,49 @@ The count saturation costs about a million cycles, so the limits run takes 11.9 
 
 Weaknesses found while extending the bench, and left open:
 
-* grad_overrun is never set: the update ends about 30 cycles after the last event reaches the gradient
-  array, and the shortest gap of 40 cycles keeps the next event out of it. Only a gap that breaks the
-  sector timing rules sets it.
+* grad_overrun is never set within the rules: the update ends about 30 cycles after the last event
+  reaches the gradient array, and the shortest gap of 40 cycles keeps the next event out of it. Only a
+  gap that breaks the sector timing rules sets it, which a later phase of the gaps run does (below).
 * The cancelled-command section relies on clk_ch being stopped, which the interface allows only by
   implication.
 * A STATS_CLEAR_ALL cut off by a clk_ch reset keeps the entries it had cleared. The interface now states
   this; no run checks it.
 * In the limits case almost every margin is clamped at -2048, so its statistics prove little.
+
+Broken sector timing and the gate windows
+-----------------------------------------
+
+The interface document did not say what a gap shorter than the rule does. Reading the extractor,
+gradient array and update RTL, and simulating gaps of 4, 5, 10 and 29 cycles, settled it: in-sector
+steps of cycles L + 5 to L + 30 after a sector's last one (L) meet the update, add nothing to the
+accumulators and set grad_overrun, but count in the statistics; the update completes its shadow set
+from its own sector; gaps of 1 to 3 cycles give results that differ from one accumulator to the next,
+and the interface leaves them unspecified. The model and its tests follow, and the gaps run ends with a
+phase that breaks the rule (sectors of 100 and 200 steps, 10 cycles apart) and checks both strobes'
+coefficients, all 24 coefficients read back, the statistics, the mismatch count and STATUS.grad_overrun,
+set and then cleared by FLAGS_CLEAR.
+
+The two surviving mutants kept a regional gate open. No port carries the gate enables, so the bench
+cannot check them every cycle. The lead run ends with a phase that drives decisions before the sector
+window and past its tail, and checks that exactly those inside the window count: 39 events, where
+mutant 103 counted 100, and a held event counted 233 times, where mutant 10 counted it 2,435 times.
+This reaches the extract, stats, grad and update enables, and not the align and surv ones.
+
+=========================  ======  ======
+figure                     before  after
+=========================  ======  ======
+lines                      99.6%   99.9%
+branches                   99.3%   99.6%
+mutants caught, all        29/30   30/30
+mutants caught, control    19/20   20/20
+bench time, twelve runs    11.1 s  12.5 s
+=========================  ======  ======
+
+Weaknesses found here, and left open:
+
+* After a sector whose decisions run past the tail, a statistics command waits until the next sector
+  window, and the held event counts again in every cycle of the wait (170,801 counts after 40,000
+  polls). It happens only when the tail rule is broken. The interface tells software to open a sector
+  window first; a fix needs an RTL change.
+* The overrun phase drives one context with equal gradients on every step, and its bound on how soon
+  the flag shows (40 cycles) is loose.

@@ -4,16 +4,16 @@ dugong_tae,bench_busy_end_ns,9534.78
 dugong_tae,bench_busy_start_ns,8184.45
 dugong_tae,bench_idle_end_ns,15903.5
 dugong_tae,bench_idle_start_ns,14021.5
-dugong_tae,cell_area_um2,7709.45
+dugong_tae,cell_area_um2,7694.46
 dugong_tae,core_area_um2,19707.5
 dugong_tae,die_area_um2,20965.3
 dugong_tae,excepted_endpoints,358
 dugong_tae,exceptions,12
-dugong_tae,hold_slack_ns,0.002939
+dugong_tae,hold_slack_ns,0.002238
 dugong_tae,max_delays_ns,0.941
 dugong_tae,period_ns,0.941
-dugong_tae,power_mw,98.2868
-dugong_tae,setup_slack_ns,0.007176
+dugong_tae,power_mw,98.131
+dugong_tae,setup_slack_ns,0.00674
 dugong_tae,synth_cells,44690
 dugong_tae,timed_endpoints,31355
-dugong_tae,wire_length_um,332112
+dugong_tae,wire_length_um,324270

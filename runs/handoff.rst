@@ -1,0 +1,90 @@
+Region report and hand-off views
+================================
+
+Both ran on the layout of commit e42ebd1 and the parasitics of its whole sign-off
+(``runs/closure.rst``), at THREADS = 4: ``make region-report``, ``make handoff`` and
+``make handoff-check``, with the build and sign-off folders of that run given as ``FLOW_BUILD`` and
+``SIGNOFF_OUT``.
+
+Region report
+-------------
+
+The report times each corner in a session of its own on sign-off's SS and FF parasitics, and takes the
+power of the standard cells from the workload's idle and busy windows at SS. Combinational cells count
+with the group of the registers that they feed, clock buffers with the tree that they drive, and the
+trunk, the port buffers and the hold chains on the ports have rows of their own. Latencies are in ps
+from the clock port, and power in mW.
+
+.. code-block:: text
+
+   group         trunk SS  trunk FF  leaf min  leaf max  skew  registers  macro pins  cells  idle   busy    idle share
+   align            117.9      76.1     253.3     258.9   5.6        323           3    815  0.005   0.896   0.5%
+   surv             102.3      62.0     250.7     267.2  16.5        190           2    944  0.005   0.733   0.7%
+   extract          123.2      80.7     263.6     270.1   6.5       3193           0  19401  0.230  12.023   1.9%
+   stats            125.7      83.5     277.3     297.6  20.3        386           8   2666  0.014   1.025   1.4%
+   grad             108.3      67.1     250.4     260.3   9.9       2235           0  21863  0.546  13.460   4.1%
+   update           126.8      84.2     267.0     270.7   3.7        573           0   2533  0.018   0.902   2.0%
+   detport           69.6      41.7     126.6     127.5   0.9         71           0    390  0.143   0.199  72.0%
+   control          123.3      82.2     267.3     268.9   1.6        230           0   1110  0.380   0.381  99.7%
+   hclk              41.9      22.6     104.9     106.2   1.3        260           0   1362  0.100   0.099 100.1%
+   trunk                -         -         -         -     -          -           -     11  0.064   0.064 100.0%
+   port_buffer          -         -         -         -     -          -           -    434  0.012   0.060  19.9%
+   port_hold            -         -         -         -     -          -           -    888  0.121   0.576  21.0%
+   unattributed         -         -         -         -     -          -           -      0  0.000   0.000      -
+   total                -         -         -         -     -       7470           -  52417  1.638  30.420   5.4%
+
+The six gates lie 24.5 ps apart at SS and 22.2 ps at FF. Every standard cell is attributed, against 19.4
+of 31.2 mW busy under "other" in the idle-power check's table by instance name before. 798 cells (0.249
+mW busy) feed more than one group and count with the group that takes most of their loads, and 158 feed
+no register and count with their drivers' groups. A region's row holds its gate and enable registers too.
+On a layout without the statistics gate the report stops with ``region-report: cannot run, no cell
+u_cg_stats.u_icg`` (``make demo-region-report``). The trunk plan (``doc/trunk.rst``) takes its
+latencies from this run.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the routed database, the GDS, the abstract, Liberty at SS, TT and FF (each in a
+session of its own, on sign-off's parasitics of that corner), the netlist, sign-off's SPEF and the SDC of
+both modes. The functional SDC names the reference registers that sign-off's helper returned at SS in
+place of calling it:
+
+.. code-block:: text
+
+   mean arrival of clk_ch at SS: [list -clock clk_ch -reference_pin [get_pins {u_grad.x_hist[1][6][9]$_DFF_P_/CLK}]]
+   mean arrival of hclk at SS: [list -clock hclk -reference_pin [get_pins {u_ahb.maint_rdata1[22]$_SDFFE_PP0P_/CLK}]]
+
+``make handoff-check`` read every view back and passed:
+
+.. code-block:: text
+
+   outline 118.368 by 177.120 um in the abstract, the same in the GDS
+   455 pins in the abstract, 474 pin shapes and 455 labels in the GDS
+   dugong_tae_ss.lib: 453 pins, clock pins clk_ch hclk, arcs of 415 interface ports (12 without paths, so without arcs)
+   parasitics and func constraints at SS: 0 messages
+   parasitics and shift constraints at SS: 0 messages
+   every view reads back as built
+
+The ports without arcs are the twelve that no path reaches (hburst, hprot, htrans[0], hwdata[31:28]). The
+port slacks of a small top around each Liberty view, with the budgets as port delays, against sign-off's
+worst slack of each interface (view minus sign-off, ps):
+
+===========================  ===========  ===========  ===========
+interface                    SS           TT           FF
+                             setup/hold   setup/hold   setup/hold
+===========================  ===========  ===========  ===========
+detector inputs              -0.2 / +0.4  -0.2 / +0.3  -0.3 / +0.4
+detector outputs             -0.2 / +0.0  -0.1 / -0.1  -0.0 / -0.1
+equalizer and strobe inputs  +0.0 / +0.4  -0.1 / +0.1  -1.2 / +1.0
+equalizer outputs            -0.4 / -0.0  -0.3 / -0.1  +1.0 / -1.0
+bus inputs                   +1.0 / -0.9  +0.3 / +0.5  +0.1 / +0.5
+bus outputs                  -0.5 / +0.2  -0.1 / +0.0  -0.2 / -0.3
+===========================  ===========  ===========  ===========
+
+Sign-off's table holds only the worst path of each end, so a port whose path is not the worst at its end
+is left out of that comparison (most bus inputs, and sec_gate and sec_strobe for hold). For 50 such
+ports the view reads lower than sign-off's row for the port, by up to 43.7 ps (hready setup at SS),
+which is pessimistic for the chip level. The timing views hold the functional mode only. A copy of the
+views of the b86b787 layout with one LEF pin moved by 0.1 um, one hold arc taken out and one port name
+misspelt in the SDC failed the check with 15 lines. On those views the comparison had come within
+1.4 ps of sign-off.
