@@ -11,7 +11,10 @@ or 0, the clocks are ideal. With ``clock_tree_built`` set to 1 every clock is pr
 that count from the mean clock arrival take the register nearest that mean as their reference pin
 (``at_mean_arrival`` of the sign-off tools, sourced from ``/opt/signoff/sdc.tcl``). The flow must therefore
 set the variable and source the functional file again between clock tree synthesis and timing repair.
-Synthesis reads the same file and needs ``/opt/signoff`` among the folders that it may read.
+Synthesis reads the same file and needs ``/opt/signoff`` among the folders that it may read. The
+hand-off copy of the functional file (``make handoff``) names the reference register that the helper
+returned on the routed layout at SS in place of sourcing it, so that a chip team reads it with the
+hand-off netlist and Liberty alone.
 
 Functional mode
 ---------------
