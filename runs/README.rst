@@ -22,6 +22,9 @@ closure 1              6033252   sign-off slack, FAIL    -1.5       -4.3       +
 closure 2              6033252   detailed route, final   -3.6       -33.5      +2.3      n/a       n/a    n/a     n/a
 closure 3              91a1038   sign-off slack, DRC     +6.7       0          +2.2      15        0      52,417  57.7% util
 signoff, whole         e42ebd1   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
+closure 5              91a1038   sign-off slack          +8.8       0          +1.0      n/a       n/a    n/a     n/a
+closure 6              91a1038   sign-off slack, FAIL    +8.4       0          -3.1      n/a       n/a    n/a     n/a
+closure 7              91a1038   sign-off slack, FAIL    +8.3       0          -1.8      n/a       n/a    n/a     n/a
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -49,4 +52,5 @@ record                             decided
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
 16 ps from the work tree; run 2 with ``PORT_SETUP_MARGIN`` as well), and run 2's figures are the flow's
-own. ``layout.png`` is the routed layout of commit e42ebd1.
+own. Runs 5 to 7 changed the port hold chains in the work tree and were not kept (``closure.rst``).
+``layout.png`` is the routed layout of commit e42ebd1.

@@ -163,6 +163,32 @@ delay cells (HB1 and HB4) take about 2.5 times as long at SS as at FF. Five of t
 chains to the port's own margin, as the equalizer and sector inputs are, which would give back most of
 the 30 ps of hold that they carry beyond their need.
 
+Port windows, tried and not kept
+--------------------------------
+
+Three more layouts tried to widen the port margins. Each started from the trees of run 3 and was judged
+by sign-off's slack, clocks and electrical checks. None was kept, and the flow stays at commit 91a1038.
+
+=====  ===============================================  ==========  ===============  ===============
+run    change                                           setup SS    sec_gate hold,   inside, hold FF
+                                                                    shift FF         shift / func
+=====  ===============================================  ==========  ===============  ===============
+5      detector inputs on SLVT chains as well           +8.8 eq     +1.0             +6.9 / +8.9
+6      chain buffers turned LVT while the hold is       +8.4 eq     -3.1, FAIL       +7.5 / +9.5
+       short (16 turned)
+7      the same up to twice the hold margin and 20 ps   +8.3 eq     -1.8, FAIL       not read
+       of setup (328 turned)
+=====  ===============================================  ==========  ===============  ===============
+
+Run 5 moved the detector inputs from +6.8 to +73 ps of setup at SS, with 37 to 53 ps of hold, and left
+the equalizer inputs as the worst setup. It also left sec_gate with +1.0 ps, because the hold buffer that
+repair had put behind its AND gate in run 3 was not placed again. An LVT buffer takes 13.9 ps at FF
+against the SLVT buffer's 12.7 ps, so a turned buffer is a step of about 1 ps, and the estimate that
+drives the steps read sec_gate's hold about 19 ps higher than sign-off's extraction, whose control-group
+clock arrives later. sec_gate's window between setup at SS and hold in shift at FF is 26 ps, and a whole
+buffer moves it by 25 and 13 ps. What remains to try is delay that a wire gives, the same at both
+corners, or a hold ECO on sign-off's parasitics of the routed layout.
+
 Error cases
 -----------
 
