@@ -28,9 +28,9 @@ if {[llength $open_ends]} {
     lappend failures "[llength $open_ends] unconstrained endpoints or clock faults in $::env(CHECK_MODE), first [lindex $open_ends 0]"
 }
 
-# macros placed, on the site grid, inside the core and apart
+# macros placed, on the row grid, inside the core and apart; their x is held by the floorplan check,
+# which keeps their pins off the M5 tracks
 set core [$block getCoreArea]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macros {}
 foreach inst [$block getInsts] {
@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend failures "macro $name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-        lappend failures "macro $name is off the site grid"
+    if {([$box yMin] - [$core yMin]) % $row_height} {
+        lappend failures "macro $name is off the row grid"
     }
 }
 foreach first $macros {
