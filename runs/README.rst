@@ -25,6 +25,8 @@ signoff, whole         e42ebd1   whole sign-off, PASS    +6.7       0          +
 closure 5              91a1038   sign-off slack          +8.8       0          +1.0      n/a       n/a    n/a     n/a
 closure 6              91a1038   sign-off slack, FAIL    +8.4       0          -3.1      n/a       n/a    n/a     n/a
 closure 7              91a1038   sign-off slack, FAIL    +8.3       0          -1.8      n/a       n/a    n/a     n/a
+release, make signoff  f3241bb   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
+release, --release     f3241bb   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -48,6 +50,7 @@ record                             decided
 ``signoff_pass.rst``               the routed block signed off, with the block checks
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
+``release.rst``                    release 1.0: make signoff and signoff --release in a clean clone
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of

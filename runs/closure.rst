@@ -87,7 +87,9 @@ Clock groups
 The clock-tree check now counts the six enable registers with their gates on the trunk and holds the
 control group (the registers of the control tap) and the detector-port group to 80 ps of skew. It
 reads sign-off's parasitics in ``make signoff``, as the region report does. Before, the control group
-read 102 to 288 ps (187 ps) because the enable registers were counted in it.
+read 102 to 288 ps (187 ps) because the enable registers were counted in it. In run 4 the check still
+read the flow's extraction and passed (trunk 105 to 113 ps); the lines below are the check run again on
+sign-off's parasitics of run 4, as the release run then gave them too.
 
 .. code-block:: text
 
