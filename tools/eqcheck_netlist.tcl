@@ -1,5 +1,5 @@
 source flow/libs.tcl
-read_verilog $::env(FLOW_BUILD)/3_2_place_gp.v
+read_verilog $::env(EQUIV_NETLIST_IN)
 link_design $::env(DESIGN_TOP)
 
 # outputs that the reference lacks
@@ -11,4 +11,14 @@ foreach term [$block getBTerms] {
     }
 }
 
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(EQUIV_NETLIST)
+# taps, fillers and decaps have no logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]]
+                || [string match {DECAP*} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)

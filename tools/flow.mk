@@ -31,6 +31,7 @@ export EQUIV_WALL_S ?= 300
 export EQUIV_CLOCKS = clk_ch hclk scan_clk
 export EQUIV_CONSTANTS = scan_en=0 test_mode=0
 export EQUIV_REMOVED_PORTS = scan_out
+export EQUIV_NETLIST_IN ?= $(FLOW_BUILD)/3_2_place_gp.v
 
 .PHONY: equivalence
 equivalence: $(FLOW_BUILD)/3_2_place_gp.odb tools/eqcheck.sh tools/eqcheck_netlist.tcl
