@@ -131,7 +131,9 @@ op    name              index                    effect and result
 
 Coefficient indices are those of the specification (0 to 2 EQ_TAPS + 3). An index beyond them reads 0 and
 writes nothing. A statistics command waits in clk_ch for a free cycle of its bank: at once while the bank has
-no event or the statistics are frozen, else at the bank's next cycle without an event.
+no event or the statistics are frozen, else at the bank's next cycle without an event. While the regions are
+closed a STATS_READ or STATS_CLEAR completes within 10 clk_ch cycles of its synchronized request, with no
+sector window, and STATS_CLEAR_ALL takes about 7 cycles for each of its 512 contexts.
 
 Collisions
 ----------
@@ -157,8 +159,9 @@ MAINT_CMD write while a command is in flight        ERROR; the command in flight
 MAINT_CMD write while clk_ch is in reset or not     ERROR
 yet configured (ch_ready clear)
 maintenance command pending when rst_ch_n falls     completes with maint_aborted set; a STATS_CLEAR_ALL keeps
-                                                    the entries it had cleared, and every other command has
-                                                    no effect, so software repeats an aborted clear
+                                                    the entries it had cleared, a STATS_CLEAR that had taken
+                                                    its slot may have cleared its entry, and every other
+                                                    command has no effect, so software repeats an aborted clear
 maintenance command pending when hresetn falls      cancelled in clk_ch; hclk takes no acknowledge until clk_ch
                                                     reports idle
 configuration or register read during any reset     reads return the register file's values
@@ -181,8 +184,7 @@ in cycles L + 5 to L + 30           the step meets the update of the sector that
                                     the statistics and the mismatch count as usual.
 in cycles L + 1 to L + 4            not specified. Each accumulator may take the step into the running
                                     update, into the next one, or into neither.
-in cycles R + 1 to F + A + 128      the data regions take the step, and it counts once, apart from the
-                                    case of a statistics command below.
+in cycles R + 1 to F + A + 128      the data regions take the step, and it counts once.
 before R + 1 or after F + A + 128   the step counts nowhere and starts no update.
 ==================================  ====================================================================
 
@@ -193,10 +195,16 @@ L + 30 accumulate for the next sector's update, which starts when that sector en
 the set if no strobe has taken it.
 
 Steps still in flight when the regions close stay in the stopped pipeline and leave when the next sector
-window opens the regions. Until then the step at the extractor's output also waits in front of the
-statistics. Unless the statistics are frozen, a statistics command in that time finds no free cycle in
-its bank, so it waits for the sector window, and the waiting step counts again in every cycle of the
-wait. Software therefore opens a sector window before it reads the statistics after such a sector.
+window opens the regions, and each counts once when it leaves. The step at the extractor's output when the
+regions close is written to the statistics before their region closes. A statistics command in that time
+sees every step that has left the extractor, completes as stated under Maintenance commands, and does not
+wait for a sector window. A clk_ch reset drops the steps still in the extractor, as it drops every step in
+flight.
+
+Release 1.0 counted the step at the extractor's output again in every cycle in which the statistics
+clock ran while the regions were closed. Unless the statistics were frozen, a statistics command in that
+time found no free cycle in its bank and waited for the next sector window, so software had to open a
+sector window before it read the statistics after such a sector.
 
 SRAM behaviour
 --------------

@@ -164,6 +164,18 @@ joins the context compare and forwarding. A readback returns the value after eve
 a clear writes zero and forwards zero to later events. A bank that has an event in every cycle serves
 its slot at its next free cycle, or at once while the statistics are frozen.
 
+Each in-sector event counts exactly once. The statistics take a step in the cycle after the extractor's
+clock passed the edge that put it on the extractor's output (the gate wrapper's ``ran``). Their region stays
+open for that edge after the extractor's region closes, and until no stage of the pipeline holds an event,
+so every step that leaves the extractor is written to its bank before the region closes. A step that waits
+at the extractor's output while its region is closed is not taken again. A STATS_READ or STATS_CLEAR issued
+while the regions are closed finds its bank free at once and completes within 10 clk_ch cycles of its
+synchronized request, with no sector window. STATS_CLEAR_ALL is 512 such slots, about 7 cycles each.
+
+Release 1.0 took the step at the extractor's output in every cycle in which the statistics clock ran. With
+the tail rule broken, a statistics command issued while the regions were closed found no free cycle in its
+bank, waited for the next sector window, and the held step counted again in every cycle of the wait.
+
 Gradient array
 ~~~~~~~~~~~~~~
 
@@ -269,7 +281,8 @@ region      open while
 align       region reset, sec_gate (registered), or the tail counter runs
 surv        as align
 extract     as align
-stats       as align, or a statistics request is pending
+stats       as align, for one edge after the extractor's last, while its pipeline holds an event, or a
+            statistics request is pending
 grad        as align, or the update runs
 update      as align, update pending or running, shadow set complete and not yet taken,
             a strobe or load in flight, or a coefficient request pending
@@ -297,7 +310,8 @@ While ch_in_reset is set:
 * the clk_ch end of each handshake follows its synchronized request, so leaving reset never creates a
   request or completes one twice,
 * a maintenance request that was pending or arrives is answered with the aborted flag and no effect,
-  except that an aborted STATS_CLEAR_ALL keeps the entries it had already cleared,
+  except that an aborted STATS_CLEAR_ALL keeps the entries it had already cleared, and an aborted
+  STATS_CLEAR that had taken its slot may have cleared its entry,
 * the configuration shadows take their reset values.
 
 When ch_in_reset ends, hclk sees it fall, pushes the whole configuration again, and only then sets
