@@ -83,7 +83,7 @@ early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
 # continuous integration
-ci: model-test bench ci-flow equivalence early
+ci: model-test bench eco1-model-test eco1-bench ci-flow equivalence early
 
 model-test:
 	python3 -m pytest -q model
@@ -154,6 +154,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 clean-flow:
@@ -161,5 +162,6 @@ clean-flow:
 	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
 
 include flow/handoff.mk
+include flow/eco1.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk
