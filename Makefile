@@ -161,7 +161,7 @@ clean-flow:
 	rm -rf $(B)/[0-9]_* $(B)/*.png $(B)/.dirs $(B)/final.* $(B)/eco_final.*
 	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
 
-include flow/handoff.mk
 include flow/eco1.mk
+include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk

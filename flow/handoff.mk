@@ -2,10 +2,11 @@
 # constraints. The timing views are written from the constraints without the port drivers, since a
 # driver would be counted into every arc, and each corner in a session of its own. They are timed on
 # sign-off's parasitics, which the hand-off also carries, so that a top times the block as sign-off did.
+# The released layout is ECO 1's.
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(B)/6_final.odb
-HANDOFF_GDS ?= $(B)/final.gds
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_DB ?= $(ECO1_FLOW)/eco1.odb
+HANDOFF_GDS ?= $(ECO1_FLOW)/final.gds
+HANDOFF_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
 HANDOFF_SPEF_SS ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
 HANDOFF_SPEF_TT ?= $(HANDOFF_SIGNOFF)/parasitics/TT.spef
 HANDOFF_SPEF_FF ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
