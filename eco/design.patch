@@ -58,7 +58,17 @@
      ],
      "inc": [],
      "data": [
-@@ -79,7 +79,7 @@
+@@ -72,14 +72,14 @@
+       "+test=gaps",
+       "+test=idle_ahb",
+       "+test=lead",
+-      "+test=delays +case=delays_long",
+-      "+test=delays +case=delays_short",
++      "+test=delays",
+       "+test=freeze",
+-      "+test=limits"
++      "+test=limits",
++      "+test=held"
      ]
    },
    "spec": "doc/plan.rst",
