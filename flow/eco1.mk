@@ -23,7 +23,8 @@ $(ECO1_SRC)/.patched: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f -not -
 # synthesis of the patched RTL with the 1.0 script and settings
 eco1-synth: $(ECO1_FLOW)/1_synth.v
 
-$(ECO1_FLOW)/1_synth.v: $(ECO1_SRC)/.patched $(SDC_FUNC) tools/synth.tcl
+# the test patches leave the patched RTL as it is, so only the RTL patch and the sources start a synthesis
+$(ECO1_FLOW)/1_synth.v: eco/rtl.patch $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(ECO1_SRC)/.patched
 	mkdir -p $(ECO1_FLOW)/reports $(ECO1_FLOW)/logs
 	RTL_FILES="$(ECO1_RTL)" FLOW_REPORTS=$(ECO1_FLOW)/reports SYNTH_STAGES=$(ECO1_FLOW)/1_synth_stages \
 		SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(ECO1_FLOW)/logs/1_synth.log; \
