@@ -11,7 +11,7 @@ TRUNK_PLAN_DEF ?= $(B)/final.def
 TRUNK_PLAN_LATENCY ?= build/report/clock_latency.csv
 TRUNK_PLAN_DOC ?= doc/trunk.rst
 
-.PHONY: floorplan-picture trunk-plan
+.PHONY: floorplan-picture trunk-plan eco1-picture
 
 floorplan-picture: $(FLOORPLAN_DEF) $(FLOORPLAN_GROUPS) report/floorplan_picture.py
 	$(PYTHON_EXE) report/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(LAYOUT_LEFS) \
@@ -20,3 +20,8 @@ floorplan-picture: $(FLOORPLAN_DEF) $(FLOORPLAN_GROUPS) report/floorplan_picture
 trunk-plan: $(TRUNK_PLAN_DEF) $(TRUNK_PLAN_LATENCY) report/trunk_plan.py
 	$(PYTHON_EXE) report/trunk_plan.py --def $(TRUNK_PLAN_DEF) --lef $(LAYOUT_LEFS) \
 		--latency $(TRUNK_PLAN_LATENCY) --doc $(TRUNK_PLAN_DOC)
+
+# the standing cells around ECO 1, with its cells highlighted
+eco1-picture: $(ECO1_FLOW)/eco1.odb report/eco_picture.tcl
+	PICTURE_DEF=$(ECO1_FLOW)/final.def PICTURE_PNG=runs/eco1.png PICTURE_PREFIX=eco1 PICTURE_RESOLUTION=0.03 \
+		$(PICTURE_RUN) report/eco_picture.tcl > $(ECO1_FLOW)/logs/eco1_picture.log 2>&1
