@@ -46,16 +46,17 @@
    localparam int OPEN_STEPS = 100;
    localparam int OPEN_RISE = 60;
    localparam int LATE_FALL = 16 + SATURATION_ALIGN + 40;
-@@ -1767,9 +1772,98 @@
+@@ -1767,9 +1772,143 @@
      reg_expect(ADDR_STATUS, 32'h0, 32'h1 << ST_GRAD_OVERRUN, "after the decisions past the tail");
    endtask
  
 +  // statistics commands of maint.hex, issued while the regions are closed
-+  localparam int COMMAND_DEPTH = 8;
++  localparam int COMMAND_DEPTH = 16;
 +  localparam int REGION_TAIL = 128;
 +  localparam int CLOSE_SETTLE = 4;
 +  localparam int SYNC_CYCLES = 3;
 +  localparam int CLOSED_COMMAND_CYCLES = 10;
++  localparam int CLEAR_SLOT_CYCLES = 7;
 +
 +  logic [127:0] command_mem [0:COMMAND_DEPTH-1];
 +  int           command_total = 0;
@@ -79,14 +80,51 @@
 +  // crosses to clk_ch and the command completes there, the acknowledge crosses back, the request falls
 +  // one hclk cycle later and crosses, the acknowledge falls one clk_ch cycle later and crosses back, and
 +  // maint_busy clears one hclk cycle later. Each two-flop synchronizer takes up to three cycles.
-+  function automatic realtime closed_command_bound();
-+    return real'(SYNC_CYCLES + CLOSED_COMMAND_CYCLES + SYNC_CYCLES + 1) * period_ns
++  function automatic realtime closed_command_bound(int command_cycles);
++    return real'(SYNC_CYCLES + command_cycles + SYNC_CYCLES + 1) * period_ns
 +         + real'(SYNC_CYCLES + 1 + SYNC_CYCLES + 1) * 2.0 * HCLK_HALF + BUS_DELAY;
 +  endfunction
 +
++  // STATS_CLEAR_ALL takes its first slot within the bound of a single command and each of the other 511
++  // within 7 cycles of the one before, so 10 + 511 x 7 = 3,587 clk_ch cycles between the crossings. With
++  // the crossings above that is 3,414.3 ns at a clk_ch period of 0.941 ns.
++  function automatic realtime clear_all_bound();
++    return closed_command_bound(CLOSED_COMMAND_CYCLES + (CONTEXTS - 1) * CLEAR_SLOT_CYCLES);
++  endfunction
++
++  // clk_ch reset with the regions closed: rst_ch_n stays low until STATUS shows the reset, and the hclk
++  // end pushes the configuration again before it sets ch_ready
++  task automatic closed_reset(int line);
++    logic [31:0] status;
++    logic [31:0] unused;
++    bit found;
++    int polls;
++    bit error;
++    bit seen_clear;
++    bit seen_push;
++
++    #(0.77);
++    rst_ch_n = 1'b0;
++    h_next();
++    wait_status(32'h1 << ST_CH_RESET, 32'h1 << ST_CH_RESET, 16, "clk_ch reset with the regions closed not seen", status);
++    rst_ch_n = 1'b1;
++    h_next();
++
++    poll_status(32'h1 << ST_CH_READY, 32'h1 << ST_CH_READY, 2000, 0, 0, '0, '0, status, found, polls, unused, error);
++    if (!found) give_up("ch_ready did not return after the clk_ch reset with the regions closed");
++    seen_clear = 0;
++    seen_push = 0;
++    foreach (status_trace[i]) begin
++      if (!status_trace[i][ST_CH_RESET]) seen_clear = 1;
++      if (seen_clear && status_trace[i][ST_PUSH_BUSY]) seen_push = 1;
++    end
++    if (!seen_push) fail("ch_ready returned with no push seen after the clk_ch reset with the regions closed");
++    for (int i = 0; i < 6; i++)
++      reg_expect(CONFIG_ORDER[i], cfg_mem[i], field_mask(CONFIG_ORDER[i]), "configuration after the clk_ch reset with the regions closed");
++    $display("clk_ch reset from line %0d, ch_ready again in line %0d", line, stim_cycle);
++  endtask
++
 +  task automatic closed_commands();
-+    realtime bound;
-+    bound = closed_command_bound();
 +    for (int i = 0; i < command_total; i++) begin
 +      int line;
 +      logic [3:0] op;
@@ -99,6 +137,7 @@
 +      int waits;
 +      bit found;
 +      int polls;
++      realtime bound;
 +      realtime landed;
 +      realtime taken;
 +
@@ -106,9 +145,15 @@
 +      op = command_mem[i][83:80];
 +      number = int'(command_mem[i][72:64]);
 +      expected = command_mem[i][63:0];
++      bound = (op == OP_STATS_CLEAR_ALL) ? clear_all_bound() : closed_command_bound(CLOSED_COMMAND_CYCLES);
 +      while (stim_running && stim_cycle < line) h_next();
 +      if (!stim_running || !regions_closed(stim_cycle))
 +        give_up($sformatf("%s of context %0d: line %0d is not in a stretch with the regions closed", op_name(op), number, line));
++      if (command_mem[i][84]) begin
++        closed_reset(line);
++        if (!stim_running || !regions_closed(stim_cycle))
++          give_up($sformatf("clk_ch reset from line %0d ended in line %0d, with the regions open", line, stim_cycle));
++      end
 +
 +      ahb_transfer(1, ADDR_MAINT_CMD, maint_word(op, number), 3'd2, unused, error, waits);
 +      landed = bus_step_time - BUS_DELAY;
@@ -131,8 +176,8 @@
 +      if (!regions_closed(stim_cycle))
 +        fail($sformatf("%s of context %0d completed after line %0d, with the regions open", op_name(op), number, stim_cycle));
 +
-+      $display("%s of context %0d from line %0d: count %0d sum %0d small %0d, maint_busy clear after %0.1f ns (bound %0.1f ns)",
-+               op_name(op), number, line, entry[19:0], entry[47:20], entry[63:48], taken, bound);
++      $display("%s of context %0d from line %0d to %0d: count %0d sum %0d small %0d, maint_busy clear after %0.1f ns (bound %0.1f ns)",
++               op_name(op), number, line, stim_cycle, entry[19:0], entry[47:20], entry[63:48], taken, bound);
 +      if (op == OP_STATS_READ && entry !== expected)
 +        fail($sformatf("%s of context %0d with the regions closed reads count %0d sum %0d small %0d, expected count %0d sum %0d small %0d",
 +                       op_name(op), number, entry[19:0], entry[47:20], entry[63:48], expected[19:0], expected[47:20], expected[63:48]));
@@ -146,7 +191,7 @@
      string override;
      int passes;
      int activity [2];
-@@ -1777,46 +1871,50 @@
+@@ -1777,46 +1916,50 @@
  
      void'($value$plusargs("test=%s", test_name));
      $display("test %s, clk_ch period %0.3f ns", test_name, period_ns);
