@@ -8,7 +8,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_COPIED := rtl tb model design.json
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-equivalence eco1-signoff eco1-bench eco1-model-test
+.PHONY: eco1-src eco1-synth eco1 eco1-equivalence eco1-signoff eco1-checks eco1-bench eco1-model-test
 
 eco1-src: $(ECO1_SRC)/.patched
 
@@ -85,6 +85,11 @@ ECO1_REGIONS = REGION_REPORT=build/report_eco1 REGION_DESIGN=$(ECO1_FLOW)/eco1.o
 eco1-signoff: $(ECO1_FLOW)/final.gds
 	status=0; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+eco1-checks:
+	status=0; \
 	$(MAKE) checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) region-report $(ECO1_REGIONS) || status=1; \
 	$(MAKE) path-classes PATHS_DB=$(ECO1_FLOW)/eco1.odb PATHS_SIGNOFF=$(ECO1_SIGNOFF_OUT) PATHS_BUILD=build/paths_eco1 \
