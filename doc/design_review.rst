@@ -196,3 +196,114 @@ The layout of commit e42ebd1 carries the fixes.
      - lead (a phase with decisions before the window and past its tail); the align and surv enables
        stay unchecked
 
+
+Review of the statistics fix
+----------------------------
+
+The patched sources of ECO 1 (``eco/rtl.patch`` on the statistics unit, the control group, the gate wrapper and
+the top level) were worked against the Statistics, Clocks and gating and Resets sections and the interface's
+collisions and broken sector timing. A directed simulation of the patched control group, the extractor and
+statistics gates and the statistics unit, with a stand-in extractor of the same five-edge depth, ran every case
+below with the tail rule broken. The bench of release 1.0 passed on the patched RTL, since none of its runs
+reached the fault (E9). The review read the first form of the patch; E6 added the ``stats_busy`` term, and
+the directed simulation then ran again on the final patch with every check passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No fault. STATS_READ on the context of the held step, with the regions closed and that step in the
+       statistics input stage and the two before it in the read and add stages. The slot waits one cycle for the
+       input stage and takes the pipeline's sums by forwarding. The read gave the 160 events that had left the
+       extractor, a read 200 cycles later and one back to back gave 160 again, and after a window 164 with the
+       four steps held in the extractor. With an event on the slot's bank in every cycle of an open window the
+       slot waited 313 cycles, for the first free cycle, and its value lay between the counts at request and
+       completion. The outcome holds.
+     - none
+     - none
+     - stats_rmw with the regions open; held with them closed (ECO 1).
+   * - E2
+     - No fault. STATS_CLEAR with the regions closed and three events of the context in the statistics pipeline.
+       The events are lost with the clear (a read right after it gave 0) and the four steps held in the
+       extractor counted from zero when a window opened (4 of 4). The outcome holds.
+     - none
+     - none
+     - stats_rmw (second pass) with the regions open; held with them closed (ECO 1).
+   * - E3
+     - STATS_CLEAR_ALL issues its 512 slots one after another, and each slot acts as a STATS_CLEAR. With events
+       on four contexts in three banks of an open window every entry counted from its own slot and the
+       contexts without events read 0, so the 1.1 outcome holds. The specification and the interface state
+       that any statistics command issued while the regions are closed completes within 10 clk_ch cycles. A
+       STATS_CLEAR_ALL took 3,588 cycles with the regions closed (7 a slot, since the statistics gate closes for
+       one edge between slots) and 3,076 with them open.
+     - minor
+     - The specification and the interface now give the 10-cycle bound for STATS_READ and STATS_CLEAR and
+       about 7 cycles a context for STATS_CLEAR_ALL, with no sector window.
+     - held: STATS_CLEAR_ALL with the regions closed, bounded by the stated figure, then a read of 0.
+   * - E4
+     - No fault. Freeze set during a sector and cleared while the regions were closed. The held step was taken
+       while frozen, so it was dropped, and clearing the freeze did not revive it (0 counted, then 4 when the
+       held steps left unfrozen). Freeze set only after the regions closed kept the held step, which had been
+       taken before, and a read while frozen gave 160. The outcome holds.
+     - none
+     - none
+     - freeze, with the regions open only.
+   * - E5
+     - No fault. Two events on one context in consecutive cycles, and the same across the edge where the
+       statistics clock stops and restarts. The register file and every pipeline stage stop on the same gated
+       clock, so the compare and forwarding relations survive the stop. A restart with three events of one
+       context in the pipeline and four in the extractor counted 162 of 162, and a read swept from 12 cycles
+       before to 12 cycles after the window that restarts the regions was in range at every offset, with an
+       exact final count. The outcome holds.
+     - none
+     - none
+     - workload and stats_rmw (hot context) inside a sector; held across the stop and the restart.
+   * - E6
+     - A clk_ch reset while the regions are closed loses up to three counted events. The step at the
+       extractor's output and the two before it wait in the statistics input, read and add stages until the
+       statistics clock next runs, and the region's reset clears those stages. Only the write stage reaches the
+       bank. With the tail rule broken and no command before the reset, the context read 157 after the reset
+       and after the next window, where 160 had left the extractor and a read before a reset showed 160. This
+       breaks "counted before the regions close" and the macros keeping their contents as software sees them.
+     - minor
+     - The statistics region now stays open while its input, read, add or write stage holds an event
+       (``stats_busy`` in its enable, ECO 1 patch), so every step that has left the extractor is in its
+       bank when the region closes. The directed simulation then read 160 after the reset and after the
+       window. A reset drops only the steps still in the extractor, as the interface states.
+     - held: a clk_ch reset after a close with no command before it, then reads against the model. On the
+       patch without ``stats_busy`` it read count 3 where the model gives 5 (the three events in the
+       pipeline were lost).
+   * - E7
+     - A STATS_CLEAR that has taken its slot when a clk_ch reset reaches the control group still writes its
+       zero and is answered as aborted. With rst_ch_n falling 0 to 13 cycles after the request, offsets 4 to 7
+       gave maint_aborted with the entry cleared, offsets 0 to 3 aborted with no effect, and 8 and more
+       completed. The interface says an aborted command other than STATS_CLEAR_ALL has no effect. Release 1.0
+       behaves the same, since the patch does not touch this path. Repeating the clear, as software is told to
+       do, gives the right result.
+     - minor
+     - The specification and the interface now state that an aborted STATS_CLEAR that had taken its slot
+       may have cleared its entry. The design is unchanged.
+     - reset_ch checks the aborted flag and RDATA only. No run sweeps a reset across a STATS_CLEAR (open).
+   * - E8
+     - No fault. Completion of STATS_READ and STATS_CLEAR with the regions closed, counted from the rise of the
+       synchronized request in clk_ch to the acknowledge. It took 10 cycles with the held step in the slot's
+       bank and 9 on an idle bank, in every closed-region case above. From the first cycle that the request is
+       high at the crossing's input it is two cycles more. The bound holds.
+     - none
+     - The specification now counts the bound from the synchronized request.
+     - held: every command issued with the regions closed is bounded from MAINT_CMD to maint_busy clear.
+   * - E9
+     - No bench run issues a statistics command while the regions are closed after the tail rule was broken.
+       lead opens a window before it reads, and release 1.0, which had the fault, passed the same runs. The
+       bench therefore cannot tell the two releases apart. Against the 1.0 sources the directed simulation's
+       first read with the regions closed never completed.
+     - minor
+     - The held run (ECO 1) reads, clears and reads with the regions closed, against the model.
+     - held. On the 1.0 RTL its first read with the regions closed fails the bound (still busy after 68.3 ns,
+       bound 48.3 ns).
