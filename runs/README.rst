@@ -27,6 +27,8 @@ closure 6              91a1038   sign-off slack, FAIL    +8.4       0          -
 closure 7              91a1038   sign-off slack, FAIL    +8.3       0          -1.8      n/a       n/a    n/a     n/a
 release, make signoff  f3241bb   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
 release, --release     f3241bb   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
+ECO 1                  3d0cd79   ECO, detailed route     +5.5       0          +14.2     n/a       0      52,431  57.7% util
+ECO 1 sign-off         8974fbf   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -51,9 +53,12 @@ record                             decided
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
 ``release.rst``                    release 1.0: make signoff and signoff --release in a clean clone
+``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
 16 ps from the work tree; run 2 with ``PORT_SETUP_MARGIN`` as well), and run 2's figures are the flow's
 own. Runs 5 to 7 changed the port hold chains in the work tree and were not kept (``closure.rst``).
-``layout.png`` is the routed layout of commit e42ebd1.
+``layout.png`` is the routed layout of commit e42ebd1, and ``eco1.png`` the cells around ECO 1 with its
+new cells highlighted. The ECO 1 row's figures are the flow's own, on its extraction of the ECO's layout;
+the ECO routes only the touched nets, so it has no global-route overflow of its own.

@@ -88,3 +88,23 @@ which is pessimistic for the chip level. The timing views hold the functional mo
 views of the b86b787 layout with one LEF pin moved by 0.1 um, one hold arc taken out and one port name
 misspelt in the SDC failed the check with 15 lines. On those views the comparison had come within
 1.4 ps of sign-off.
+
+Release 1.1
+-----------
+
+The hand-off now carries ECO 1's layout (``HANDOFF_DB`` is ``build/eco1/flow/eco1.odb``) and the parasitics
+of the ECO's whole sign-off. ``make handoff`` and ``make handoff-check`` ran on the layout of commit 8974fbf
+at THREADS = 4 and passed, every view reading back as built. The outline, pins, arcs and messages are those
+of 1.0 above, the reference registers are ``u_grad.x_hist[1][6][9]`` for clk_ch and
+``u_ahb.tgt_shift_reg[3]`` for hclk, and the port slacks of the views lie within 1.2 ps of sign-off's worst
+slack of each interface at every corner:
+
+.. code-block:: text
+
+   interface                    check  SS                       TT                       FF
+                                          view sign-off apart ports    view sign-off apart ports    view sign-off apart ports
+   detector inputs              setup      6.6     6.7  -0.2  39   123.2   123.4  -0.2  39   187.6   187.9  -0.3  39
+   detector inputs              hold     119.3   118.9  +0.4  39    67.7    67.4  +0.3  39    37.4    37.0  +0.4  39
+   equalizer and strobe inputs  setup      8.2     8.2  +0.0  50   144.8   144.9  -0.1  50   209.4   210.6  -1.2  50
+   bus outputs                  setup   1236.7  1237.2  -0.5  34  1455.6  1455.8  -0.1  34  1578.7  1578.9  -0.2  34
+

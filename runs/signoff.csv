@@ -17,3 +17,21 @@ dugong_tae,setup_slack_ns,0.00674
 dugong_tae,synth_cells,44690
 dugong_tae,timed_endpoints,31355
 dugong_tae,wire_length_um,324270
+dugong_tae_eco1,bench_bits_per_cycle,2
+dugong_tae_eco1,bench_busy_end_ns,9534.78
+dugong_tae_eco1,bench_busy_start_ns,8184.45
+dugong_tae_eco1,bench_idle_end_ns,15903.5
+dugong_tae_eco1,bench_idle_start_ns,14021.5
+dugong_tae_eco1,cell_area_um2,7695.53
+dugong_tae_eco1,core_area_um2,19707.5
+dugong_tae_eco1,die_area_um2,20965.3
+dugong_tae_eco1,excepted_endpoints,358
+dugong_tae_eco1,exceptions,12
+dugong_tae_eco1,hold_slack_ns,0.002267
+dugong_tae_eco1,max_delays_ns,0.941
+dugong_tae_eco1,period_ns,0.941
+dugong_tae_eco1,power_mw,98.1323
+dugong_tae_eco1,setup_slack_ns,0.00674
+dugong_tae_eco1,synth_cells,46291
+dugong_tae_eco1,timed_endpoints,31355
+dugong_tae_eco1,wire_length_um,324525
