@@ -2,11 +2,13 @@ Integration notes
 =================
 
 Dugong-TAE is delivered as a hardened block, ``dugong_tae``, with its views built by ``make handoff``
-from the routed database. The engine's function, ports and registers are specified in the plan and the
-interface document. This note gives what the chip level needs to place, connect, power and time it. The
-figures come from the layout built from commit e42ebd1 and its whole sign-off (run record
-``runs/closure.rst``), and figures marked (est.) rest on the kit's typical-only SRAM views or on the
-specification's power per macro.
+from the routed database of release 1.1, which is release 1.0's layout with ECO 1. The engine's function,
+ports and registers are specified in the plan and the interface document. This note gives what the chip
+level needs to place, connect, power and time it. The figures come from the layout built from commit
+e42ebd1 and its whole sign-off (run record ``runs/closure.rst``). ECO 1 changed 26 cells inside the
+statistics and control groups and no port, pin, clock tree or standing cell, and its whole sign-off gives
+the same port slacks, arrivals and power to within 0.1 ps and 0.01 mW (``runs/eco1.rst``). Figures marked
+(est.) rest on the kit's typical-only SRAM views or on the specification's power per macro.
 
 Views
 -----
