@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the changed registers in a synthesized netlist, as odb edits for a routed database.
-
-usage: eco_cone.py NETLIST TCL REPORT PREFIX REGISTER... -- LEF...
-
-A cone runs back from a register's D pin through combinational cells to register, clock-gate and macro
-outputs and to ports. Buffers are looked through, so that the copy taps the database's own nets. Register
-and macro names match between the netlist and the database; gate and net names don't.
-"""
 import re
 import sys
 from collections import Counter
@@ -98,6 +90,7 @@ def main():
     def is_buffer(master):
         return master.startswith("BUF")
 
+    # buffers are looked through, so that the copy taps the database's own nets, whose buffering differs
     def source(net):
         net = net_key(net)
         while True:
