@@ -29,6 +29,8 @@ release, make signoff  f3241bb   whole sign-off, PASS    +6.7       0          +
 release, --release     f3241bb   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
 ECO 1                  3d0cd79   ECO, detailed route     +5.5       0          +14.2     n/a       0      52,431  57.7% util
 ECO 1 sign-off         8974fbf   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
+release 1.1, 1.0 part  8e13ec3   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
+release 1.1, ECO 1     8e13ec3   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -52,7 +54,7 @@ record                             decided
 ``signoff_pass.rst``               the routed block signed off, with the block checks
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
-``release.rst``                    release 1.0: make signoff and signoff --release in a clean clone
+``release.rst``                    releases 1.1 and 1.0: make signoff and signoff --release in a clean clone
 ``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
 =================================  ==========================================================
 

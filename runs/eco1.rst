@@ -55,7 +55,8 @@ failed at the reset check::
     STATS_READ of context 68 with the regions closed reads count 3 sum 722 small 1, expected count 5 sum 1201 small 1
 
 On the patched RTL every single command took 32.3 ns, STATS_CLEAR_ALL 3,396 to 3,400 ns, and the run
-passed.
+passed. Sign-off's gatesim check ran every bench run, the held run among them, on the patched synthesis
+and on the ECO's routed netlist from three random starts and from all ones, and all passed.
 
 Cone
 ----
@@ -95,8 +96,8 @@ cells removed                       6: ``_057020_``, ``_057022_`` (AND5x1), ``_0
                                     ``_089220_`` (OR4x1), ``_057026_``, ``_057027_`` (NOR2x1)
 cells moved, resized                0, 0
 nets rerouted (sign-off's count)    52
-fillers taken out and refilled      228
-router                              46 nets, 0 violations after the second iteration, 3 s
+fillers                             228 taken out, 230 placed back in the gaps
+router                              46 nets, 0 violations, 1.5 s
 hold of the changed registers, FF   +11.7 to +16.2 ps before the delay cells (no wires on the
                                     new nets), +59.5 to +101.7 ps routed (flow's extraction)
 ==================================  ============================================================

@@ -1,14 +1,102 @@
-Release 1.0
-===========
+Releases
+========
 
-The release runs were made on commit f3241bb, and the tag ``v1.0`` is on the commit that adds this record,
-which changes the run records and the README only. In a fresh clone of f3241bb, with an empty build folder and THREADS = 8, both
+Release 1.1
+-----------
+
+The release runs were made on commit 8e13ec3, in a fresh clone with an empty build folder and THREADS =
+8, and the commit that adds this record changes the run records and documents only. ``make signoff``
+rebuilt 1.0's layout from synthesis, signed it off with ``signoff/dugong_tae.toml`` and ran its block
+checks, then synthesized the patched RTL, ran ECO 1 on the routed database, signed the ECO's layout off
+with ``signoff/dugong_tae_eco1.toml`` and ran its block checks, region report and path classes (74
+minutes in all, exit 0). ``signoff run --release`` then ran on both configurations, one after the other,
+on the layouts that ``make signoff`` had built.
+
+make signoff, 1.1
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 388 s
+   PASS  drc          3 of 3 items passed, 1177 s
+   PASS  rtl          7 of 7 items passed, 1273 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   eco: 16 cells added from the cones, 6 removed
+   eco: 4 delay cells
+   eco: 228 fillers taken out
+   eco: 46 nets routed anew
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 460 s
+   PASS  frozen       7 of 7 items passed, 567 s
+   PASS  drc          3 of 3 items passed, 1370 s
+   PASS  rtl          7 of 7 items passed, 1990 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   reset_x: passed, 0 of 6944 output samples hold X or Z, 177 register reads
+   scan_shift: passed, 16 chains shift 7448 flops, lengths 480 480 480 480 480 480 480 481 480 480 480 480 480 480 481 246
+   gating_share: passed, 95.7 % of 7210 clk_ch flops behind the regional gates (limit 90 %)
+   vt_mix: passed, SLVT 13.3 % of 52431 placed cells (limit 28 %)
+   utilization: passed, 57.7 % of the core (target 54 %, window 52 to 58 %)
+   clock_tree: passed, insertion/skew in ps: trunk 127/25, enables 127/25, u_detport 127/1, control 269/2, hclk 106/1, u_align 259/6, u_surv 267/17, u_extract 270/6, u_stats 298/20, u_grad 260/10, u_update 271/4
+   idle_power: passed, standard cells idle 1.646 mW, full load 30.616 mW, 5.4 % (limit 18 %)
+   every internal path holds at least +6 ps
+
+The block checks of 1.0's layout passed as in release 1.0 (52,417 placed cells, the rest equal). Both
+record checks found every figure of ``runs/signoff.csv`` again, and the ECO's 106 figures equal those of
+its sign-off in the work tree (``runs/eco1.rst``) apart from the RTL simulation's run time. The ECO
+stage gave the same cells, delay cells, fillers and routed nets, with 0 router violations.
+
+signoff --release, 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each configuration ran the whole sign-off again on the layout that ``make signoff`` had built, held to the
+release bars, with nothing on a pending list: 1.0's in 26 minutes, then the ECO's in 24.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 559 s
+   PASS  drc          3 of 3 items passed, 1322 s
+   PASS  rtl          7 of 7 items passed, 1505 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 298 s
+   PASS  frozen       7 of 7 items passed, 322 s
+   PASS  mutants      2 of 2 items passed, 342 s
+   PASS  gatesim      24 of 24 items passed, 1038 s
+   PASS  rtl          7 of 7 items passed, 1408 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Continuous integration, 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran on a fresh clone of commit 0256361, whose test command is that of 8e13ec3, with an empty
+HOME, and passed in 808 s (13.5 minutes, beside the release run): the model tests and sign-off's lock,
+design, bench, coverage and mutant checks for 1.0's sources and for ECO 1's patched copy, the flow to
+global placement with its checks, the equivalence proof (EQUIVALENT) and ``signoff run --early``.
+
+Release 1.0
+-----------
+
+The release runs were made on commit f3241bb, and commit fb18321 adds this record, changing the run
+records and the README only. A tag ``v1.0`` was set on fb18321 in the working repository; the commits are
+the reference. In a fresh clone of f3241bb, with an empty build folder and THREADS = 8, both
 release runs passed: ``make signoff``, which rebuilt the layout from synthesis (7 minutes to GDS), ran
 the whole sign-off (25 minutes) and then the block checks, and ``signoff run signoff/dugong_tae.toml
 --release`` on the layout that it had built.
 
-make signoff
-------------
+make signoff, 1.0
+~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -32,8 +120,8 @@ layout figures are the same to the last digit: setup +6.7 ps at SS, hold +10.2 p
 in shift at FF, 52,417 placed cells. The flow of the release commit is that of e42ebd1, and the commits
 between them changed documents and the CI flow's macro check only.
 
-signoff --release
------------------
+signoff --release, 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 It ran the whole sign-off again on the layout that ``make signoff`` had built, held to the release
 bars, with nothing on a pending list (28 minutes):
@@ -48,8 +136,8 @@ bars, with nothing on a pending list (28 minutes):
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Continuous integration
-----------------------
+Continuous integration, 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``.ci/run`` ran on a fresh clone of the release commit with an empty HOME and passed in 9 minutes: the
 model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow to global placement
