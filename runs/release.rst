@@ -83,7 +83,8 @@ Continuous integration, 1.1
 ``.ci/run`` ran on a fresh clone of commit 0256361, whose test command is that of 8e13ec3, with an empty
 HOME, and passed in 808 s (13.5 minutes, beside the release run): the model tests and sign-off's lock,
 design, bench, coverage and mutant checks for 1.0's sources and for ECO 1's patched copy, the flow to
-global placement with its checks, the equivalence proof (EQUIVALENT) and ``signoff run --early``.
+global placement with its checks, the equivalence proof (EQUIVALENT) and ``signoff run --early``. It
+passed again on a fresh clone of the record commit 440322e in 725 s.
 
 Release 1.0
 -----------
