@@ -200,7 +200,7 @@ The layout of commit e42ebd1 carries the fixes.
 Review of the statistics fix
 ----------------------------
 
-The patched sources of ECO 1 (``eco/rtl.patch`` on the statistics unit, the control group, the gate wrapper and
+The patched sources of ECO 1 (``eco/eco1/rtl.patch`` on the statistics unit, the control group, the gate wrapper and
 the top level) were worked against the Statistics, Clocks and gating and Resets sections and the interface's
 collisions and broken sector timing. A directed simulation of the patched control group, the extractor and
 statistics gates and the statistics unit, with a stand-in extractor of the same five-edge depth, ran every case

@@ -1,10 +1,10 @@
-# ECO 1: the statistics take each event once. The 1.0 sources stay as they are; the patches in eco/
+# ECO 1: the statistics take each event once. The 1.0 sources stay as they are; the patches in eco/eco1/
 # make a patched copy under build/eco1/src, whose synthesis gives the cones that the ECO brings into
 # 1.0's routed database.
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_FLOW := $(ECO1)/flow
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED := rtl tb model design.json
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' 2>/dev/null)
 
@@ -24,7 +24,7 @@ $(ECO1_SRC)/.patched: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f -not -
 eco1-synth: $(ECO1_FLOW)/1_synth.v
 
 # the test patches leave the patched RTL as it is, so only the RTL patch and the sources start a synthesis
-$(ECO1_FLOW)/1_synth.v: eco/rtl.patch $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(ECO1_SRC)/.patched
+$(ECO1_FLOW)/1_synth.v: eco/eco1/rtl.patch $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(ECO1_SRC)/.patched
 	mkdir -p $(ECO1_FLOW)/reports $(ECO1_FLOW)/logs
 	RTL_FILES="$(ECO1_RTL)" FLOW_REPORTS=$(ECO1_FLOW)/reports SYNTH_STAGES=$(ECO1_FLOW)/1_synth_stages \
 		SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(ECO1_FLOW)/logs/1_synth.log; \

@@ -10,7 +10,7 @@ again in every cycle of the wait. ECO 1 fixes this on 1.0's routed database and 
 Change
 ------
 
-The RTL patch (``eco/rtl.patch``) makes three changes.
+The RTL patch (``eco/eco1/rtl.patch``) makes three changes.
 
 ========================  ===================================================================================
 unit                      change
@@ -31,7 +31,7 @@ are those of 1.0.
 Test
 ----
 
-The ``held`` run (``eco/tb.patch``, ``eco/model.patch``, case ``tests/cases/held``) breaks the tail rule
+The ``held`` run (``eco/eco1/tb.patch``, ``eco/eco1/model.patch``, case ``tests/cases/held``) breaks the tail rule
 twice, so that the step at the extractor's output and four behind it are in flight when the regions
 close. After the first close, with the regions still closed, it issues STATS_READ of the held step's
 context, STATS_READ of another context of the same bank, STATS_CLEAR of the first and STATS_READ of it
