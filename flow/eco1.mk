@@ -48,12 +48,12 @@ export ECO_ROOM_ROWS ?= 1
 
 eco1: $(ECO1_FLOW)/final.gds
 
-$(ECO1_FLOW)/eco1.odb: $(B)/6_final.odb $(ECO1_FLOW)/cone.tcl flow/corners.tcl flow/eco1.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+$(ECO1_FLOW)/eco1.odb: $(B)/6_final.odb $(ECO1_FLOW)/cone.tcl flow/corners.tcl flow/eco_patch.tcl $(SDC_FUNC) $(SDC_SHIFT) \
 		$(ECO1_SIGNOFF_10)/parasitics/SS.spef $(ECO1_SIGNOFF_10)/parasitics/FF.spef
 	rm -f $(ECO1_FLOW)/logs/eco1.log
 	ECO_DB_IN=$(B)/6_final.odb ECO_CONE_TCL=$(ECO1_FLOW)/cone.tcl ECO_OUT=$(ECO1_FLOW) ECO_PREFIX=eco1 \
 		ECO_SPEF_SS=$(ECO1_SIGNOFF_10)/parasitics/SS.spef ECO_SPEF_FF=$(ECO1_SIGNOFF_10)/parasitics/FF.spef \
-		FLOW_REPORTS=$(ECO1_FLOW)/reports $(PNR_RUN) -log $(ECO1_FLOW)/logs/eco1.log flow/eco1.tcl
+		FLOW_REPORTS=$(ECO1_FLOW)/reports $(PNR_RUN) -log $(ECO1_FLOW)/logs/eco1.log flow/eco_patch.tcl
 
 $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/eco1.odb flow/gds_merge.py
 	$(GDS_MERGE) -rd def_file=$(ECO1_FLOW)/final.def -rd gds_file=$@ > $(ECO1_FLOW)/logs/gds.log 2>&1 \

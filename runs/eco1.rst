@@ -79,7 +79,7 @@ register outputs tapped    18, among them ``u_cg_extract.ran``, ``u_cg_extract.e
 ECO stage
 ---------
 
-``make eco1`` runs ``flow/eco1.tcl`` on 1.0's routed database with sign-off's parasitics of 1.0. It
+``make eco1`` runs ``flow/eco_patch.tcl`` on 1.0's routed database with sign-off's parasitics of 1.0. It
 copies the cone in, reconnects each changed register's D pin, removes the gates that no longer drive
 anything, back to registers, macros and ports, and places each new cell at the mean of the cells it
 joins. Hold of the changed registers is then read at FF in both modes with the standing nets on sign-off's

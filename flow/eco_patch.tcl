@@ -12,7 +12,7 @@ set prefix $::env(ECO_PREFIX)
 foreach scene $scenes {
     read_spef -corner $scene $::env(ECO_SPEF_[string toupper [lindex [split $scene _] 1]])
 }
-report_corners eco1_before
+report_corners ${prefix}_before
 
 # edits used by the cone script
 set touched [dict create]
@@ -67,10 +67,13 @@ proc eco_redrive {name pin net} {
     touch $net
 }
 
-# the patched RTL's cones replace the registers' old fan-in
+# registers that the patch adds, then the patched RTL's cones in place of the registers' old fan-in
 global_route -start_incremental
 set released {}
 set redriven {}
+if {[info exists ::env(ECO_REGISTERS_TCL)]} {
+    source $::env(ECO_REGISTERS_TCL)
+}
 source $::env(ECO_CONE_TCL)
 
 # gates left without loads go, back to registers, macros and ports
@@ -177,6 +180,42 @@ proc worst_slack {pin delay scenes} {
     return $worst
 }
 
+# setup of the changed registers, where a target is set: new cells on the worst path take the fastest
+# flavour, which has the same footprint
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+    set created_names [lmap inst $created { $inst getName }]
+    foreach name $redriven {
+        set pin [get_pins $name/D]
+        set faster 0
+        while {[worst_slack $pin max {func_ss shift_ss}] < $::env(ECO_SETUP_TARGET)} {
+            set swaps 0
+            foreach path [find_timing_paths -to $pin -path_delay max -corner func_ss -group_path_count 1] {
+                foreach point [get_property $path points] {
+                    set point_pin [get_property $point pin]
+                    if {[get_property $point_pin is_port]} {
+                        continue
+                    }
+                    set cell [get_cells -of_objects $point_pin]
+                    set master [get_property $cell ref_name]
+                    if {[lsearch -exact $created_names [get_full_name $cell]] < 0
+                            || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]
+                            || [$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+                        continue
+                    }
+                    replace_cell $cell [get_lib_cells */${base}_ASAP7_75t_SL]
+                    incr swaps
+                }
+            }
+            if {$swaps == 0} {
+                break
+            }
+            incr faster $swaps
+        }
+        puts [format "eco: %s setup %.1f ps with %d new cells made faster" $name \
+            [worst_slack $pin max {func_ss shift_ss}] $faster]
+    }
+}
+
 set holds 0
 foreach name $redriven {
     set inst [$block findInst $name]
@@ -196,6 +235,24 @@ foreach name $redriven {
     }
 }
 puts "eco: $holds delay cells"
+
+# delay cells of other flavours on the port paths, chosen before the ECO; the flavours share one footprint
+set swapped {}
+proc eco_swap {name from to} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "$name is not a $from"
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [get_lib_cells */$to]
+    $inst setDoNotTouch $touch
+    lappend ::swapped $name
+}
+if {[info exists ::env(ECO_PORTS_TCL)]} {
+    source $::env(ECO_PORTS_TCL)
+    puts "eco: [llength $swapped] cells change flavour"
+}
 
 # room for the new cells: the fillers around each, then legal places with every standing cell locked
 set halo_x [expr {round($::env(ECO_ROOM_X) * 1000)}]
@@ -258,25 +315,25 @@ puts $report [join [lsort [dict keys $touched]] \n]
 close $report
 puts "eco: [dict size $touched] nets routed anew"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT)/eco1_drc.rpt -verbose 1
+detailed_route -output_drc $::env(ECO_OUT)/${prefix}_drc.rpt -verbose 1
 
 filler_placement -prefix FILLER_${prefix}_ $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(ECO_OUT)/eco1.odb
+write_db $::env(ECO_OUT)/${prefix}.odb
 write_def $::env(ECO_OUT)/final.def
 write_verilog $::env(ECO_OUT)/final.v
 
 # timing on the flow's extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_OUT)/eco1.spef
-read_spef $::env(ECO_OUT)/eco1.spef
-report_corners eco1
+write_spef $::env(ECO_OUT)/${prefix}.spef
+read_spef $::env(ECO_OUT)/${prefix}.spef
+report_corners $prefix
 foreach name $redriven {
     set pin [get_pins $name/D]
     puts [format "eco: %s routed hold %.1f ps, setup %.1f ps" $name [worst_slack $pin min {func_ff shift_ff}] \
         [worst_slack $pin max {func_ss shift_ss}]]
 }
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::env(FLOW_REPORTS)/eco1_paths.rpt
-report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(FLOW_REPORTS)/eco1_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/eco1_limits.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::env(FLOW_REPORTS)/${prefix}_paths.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(FLOW_REPORTS)/${prefix}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/${prefix}_limits.rpt
