@@ -159,6 +159,7 @@ proc clock_name {clock} {
 # the worst path to each end from each group of starts
 set starts [dict merge $input_groups [list macros $macros] $register_groups]
 set worst {}
+set port_worst {}
 set internal_ends {}
 dict for {group objects} $starts {
     foreach path [find_timing_paths -from $objects -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
@@ -170,6 +171,14 @@ dict for {group objects} $starts {
         set class [path_class $start $end $launch $capture]
         if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
             dict set worst $class [list $slack $start $end]
+        }
+        foreach port [list $start $end] {
+            if {[dict exists $port_class $port]} {
+                set bus [regsub {\[[0-9]+\]$} $port {}]
+                if {![dict exists $port_worst $bus] || $slack < [dict get $port_worst $bus]} {
+                    dict set port_worst $bus $slack
+                }
+            }
         }
         if {![dict exists $port_class $start] && ![dict exists $port_class $end]} {
             if {![dict exists $internal_ends $end] || $slack < [dict get $internal_ends $end]} {
@@ -195,6 +204,18 @@ foreach class [concat [dict keys $interfaces] $internal_classes] {
         say [format "%-28s %+9.1f  %s -> %s" $class $slack $start $end]
     } elseif {$class ne "within other"} {
         say [format "%-28s %9s" $class "no path"]
+    }
+}
+
+# port windows, the worst path of each port or bus
+say ""
+say [format "%-28s %9s" port "$check ps"]
+foreach {class patterns} $interfaces {
+    foreach pattern $patterns {
+        set bus [regsub {\[\*\]$} $pattern {}]
+        if {[dict exists $port_worst $bus]} {
+            say [format "%-28s %+9.1f" $bus [dict get $port_worst $bus]]
+        }
     }
 }
 
