@@ -38,12 +38,30 @@ IDLE_POWER_SPEF ?=
 # the bench's windows taken as idle and as full load
 IDLE_WINDOW ?= idle
 BUSY_WINDOW ?= busy
+# The regional clocks of the 1.2 sources from `make eco2-src`, or of a netlist with the same bench. The
+# release sets the gradient region's rule, which from 1.2 on also holds while a sector end waits and the
+# update's region is open.
+REGION_CLOCKS_SOURCE ?= build/eco2/src
+REGION_CLOCKS_RELEASE ?= 1.2
+REGION_CLOCKS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REGION_CLOCKS_SOURCE)/design.json"))["files"]))' 2>/dev/null || echo $(REGION_CLOCKS_SOURCE)/design.json)
+REGION_CLOCKS_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REGION_CLOCKS_SOURCE)/design.json"))["bench"]["files"]))' 2>/dev/null || echo $(REGION_CLOCKS_SOURCE)/design.json)
+REGION_CLOCKS_DESIGN ?= $(REGION_CLOCKS_RTL)
+# Together these open every region. The workload runs sectors, updates, strobes and both resets, held
+# issues statistics commands and a clk_ch reset with the regions closed and leaves events in the
+# statistics pipeline after they close, freeze runs sectors whose events never enter that pipeline, and
+# lead sends decisions past the tail and opens a window without any.
+REGION_CLOCKS_TESTS ?= workload held freeze lead
 
 RESET_X_DIR = $(CHECKS_BUILD)/reset_x
 SCAN_DIR = $(CHECKS_BUILD)/scan_shift
 IDLE_POWER_DIR = $(CHECKS_BUILD)/idle_power
+REGION_CLOCKS_DIR = $(CHECKS_BUILD)/region_clocks
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 ACTIVITY_SCOPE = tb_idle_power.bench.dut
+PROBE_SCOPE = tb_region_clocks.bench.dut
+REGION_CLOCKS_SIM = $(if $(filter %.sv,$(REGION_CLOCKS_DESIGN)), \
+	$(SIM_RUN) tb_region_clocks $(REGION_CLOCKS_DESIGN) sim/cells/*.sv, \
+	$(SIM_NETLIST_RUN) tb_region_clocks $(REGION_CLOCKS_DIR)/netlist.v $(REGION_CLOCKS_DIR)/cells.v)
 
 # a check with a missing input cannot run
 define need
@@ -70,7 +88,7 @@ python3 checks/cell_models.py $(3)/netlist.v $(PLATFORM_DIR)/verilog/stdcell $(3
 	|| { echo "$(1): cannot run, no cell models"; exit 1; }
 endef
 
-.PHONY: checks reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power check-demos
+.PHONY: checks reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power region_clocks check-demos
 
 checks: reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power
 
@@ -142,10 +160,33 @@ idle_power:
 		IDLE_POWER_MAX=$(IDLE_POWER_MAX) $(PNR_RUN) checks/idle_power.tcl \
 		> $(CHECKS_BUILD)/idle_power.log 2>&1; $(call verdict,idle_power,$(CHECKS_BUILD)/idle_power.log)
 
+# Each regional clock, at the gate's output, against its rule in every clk_ch cycle of the bench's runs.
+# An RTL list runs with the project's cell models, anything else as a netlist with the kit's.
+region_clocks:
+	@$(call need,region_clocks,$(REGION_CLOCKS_DESIGN) $(REGION_CLOCKS_BENCH))
+	@mkdir -p $(REGION_CLOCKS_DIR)
+ifneq ($(filter %.sv,$(REGION_CLOCKS_DESIGN)),)
+	@python3 checks/region_clocks/probes.py $(PROBE_SCOPE) $(REGION_CLOCKS_DIR)/probes.sv
+else
+	@$(call netlist,region_clocks,$(REGION_CLOCKS_DESIGN),$(REGION_CLOCKS_DIR))
+	@python3 checks/region_clocks/probes.py $(PROBE_SCOPE) $(REGION_CLOCKS_DIR)/probes.sv $(REGION_CLOCKS_DIR)/netlist.v
+endif
+	@(for test in $(REGION_CLOCKS_TESTS); do \
+		log=$(REGION_CLOCKS_DIR)/$$test.log; \
+		$(REGION_CLOCKS_SIM) sim/macros/*.sv $(REGION_CLOCKS_BENCH) $(REGION_CLOCKS_DIR)/probes.sv \
+			checks/region_clocks/tb_region_clocks.sv +test=$$test +release=$(REGION_CLOCKS_RELEASE) > $$log 2>&1; \
+		grep '^region_clocks:' $$log; \
+		grep -q '^region_clocks: \(FAILED\|cannot run\)' $$log && exit 1; \
+		grep -q '^BENCH PASS' $$log || { echo "region_clocks: cannot run, the $$test run ended without the bench's pass, see $$log"; exit 1; }; \
+	done) > $(REGION_CLOCKS_DIR)/region_clocks.log; \
+	[ $$? -eq 0 ] && awk -f checks/region_clocks/total.awk -v release=$(REGION_CLOCKS_RELEASE) \
+		$(REGION_CLOCKS_DIR)/region_clocks.log >> $(REGION_CLOCKS_DIR)/region_clocks.log; \
+	$(call verdict,region_clocks,$(REGION_CLOCKS_DIR)/region_clocks.log)
+
 # each check on a bad input made from the design, which it must fail with the fault named last
 DEMO_BUILD ?= build/checks_demo
 DEMO_CASES = tests/cases/checks
-DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree clock_tree_control idle_power
+DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree clock_tree_control idle_power region_clocks
 
 define demo
 $(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(DEMO_BUILD)/$(1) $(2) > $(DEMO_BUILD)/$(1).log 2>&1; \
@@ -231,3 +272,11 @@ demo-clock_tree_control:
 demo-idle_power:
 	@mkdir -p $(DEMO_BUILD)
 	@$(call demo,idle_power,IDLE_WINDOW=busy BUSY_WINDOW=idle,idle_power: idle *busy)
+
+# the statistics gate held open by its test enable
+demo-region_clocks:
+	@mkdir -p $(DEMO_BUILD)/region_clocks
+	@$(call need,region_clocks,$(REGION_CLOCKS_RTL))
+	@sed -f $(DEMO_CASES)/region_clocks/stats_test_enable.sed $(filter %/dugong_tae.sv,$(REGION_CLOCKS_RTL)) \
+		> $(DEMO_BUILD)/region_clocks/dugong_tae.sv
+	@$(call demo,region_clocks,REGION_CLOCKS_DESIGN="$(patsubst %/dugong_tae.sv,$(DEMO_BUILD)/region_clocks/dugong_tae.sv,$(REGION_CLOCKS_RTL))",the stats clock passed the edge with its rule false)
