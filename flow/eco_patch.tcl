@@ -105,6 +105,26 @@ while {[llength $released]} {
             touch $net
             continue
         }
+
+        # a cell with another output that still has loads, such as a full adder's sum, stays
+        set needed 0
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {[$other isOutputSignal] && $other_net ne "NULL" && $other_net ne $net} {
+                foreach load [$other_net getITerms] {
+                    if {[$load isInputSignal]} {
+                        set needed 1
+                    }
+                }
+                if {[llength [$other_net getBTerms]]} {
+                    set needed 1
+                }
+            }
+        }
+        if {$needed} {
+            touch $net
+            continue
+        }
         foreach other [$inst getITerms] {
             set input [$other getNet]
             if {[$other isInputSignal] && $input ne "NULL"} {
@@ -236,23 +256,6 @@ foreach name $redriven {
 }
 puts "eco: $holds delay cells"
 
-# delay cells of other flavours on the port paths, chosen before the ECO; the flavours share one footprint
-set swapped {}
-proc eco_swap {name from to} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-        error "$name is not a $from"
-    }
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell [get_cells $name] [get_lib_cells */$to]
-    $inst setDoNotTouch $touch
-    lappend ::swapped $name
-}
-if {[info exists ::env(ECO_PORTS_TCL)]} {
-    source $::env(ECO_PORTS_TCL)
-    puts "eco: [llength $swapped] cells change flavour"
-}
 
 # room for the new cells: the fillers around each, then legal places with every standing cell locked
 set halo_x [expr {round($::env(ECO_ROOM_X) * 1000)}]
@@ -316,6 +319,25 @@ close $report
 puts "eco: [dict size $touched] nets routed anew"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUT)/${prefix}_drc.rpt -verbose 1
+
+# delay cells of other flavours on the port paths, chosen before the ECO. The flavours share one footprint
+# and the same pins, so the swap comes after routing and leaves the wires as they are.
+set swapped {}
+proc eco_swap {name from to} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "$name is not a $from"
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [get_lib_cells */$to]
+    $inst setDoNotTouch $touch
+    lappend ::swapped $name
+}
+if {[info exists ::env(ECO_PORTS_TCL)]} {
+    source $::env(ECO_PORTS_TCL)
+    puts "eco: [llength $swapped] cells change flavour"
+}
 
 filler_placement -prefix FILLER_${prefix}_ $::env(FILL_CELLS)
 global_connect
