@@ -155,6 +155,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 clean-flow:
@@ -162,6 +163,7 @@ clean-flow:
 	rm -rf $(FLOW_REPORTS) $(FLOW_LOGS)
 
 include flow/eco1.mk
+include flow/eco2.mk
 include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk

@@ -58,7 +58,17 @@
      ],
      "inc": [],
      "data": [
-@@ -79,7 +79,7 @@
+@@ -72,14 +72,14 @@
+       "+test=gaps",
+       "+test=idle_ahb",
+       "+test=lead",
+-      "+test=delays",
+-      "+test=freeze",
++      "+test=settings",
+       "+test=limits",
+-      "+test=held"
++      "+test=held",
++      "+test=grad"
      ]
    },
    "spec": "doc/plan.rst",
