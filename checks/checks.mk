@@ -48,9 +48,10 @@ REGION_CLOCKS_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load
 REGION_CLOCKS_DESIGN ?= $(REGION_CLOCKS_RTL)
 # Together these open every region. The workload runs sectors, updates, strobes and both resets, held
 # issues statistics commands and a clk_ch reset with the regions closed and leaves events in the
-# statistics pipeline after they close, freeze runs sectors whose events never enter that pipeline, and
-# lead sends decisions past the tail and opens a window without any.
-REGION_CLOCKS_TESTS ?= workload held freeze lead
+# statistics pipeline after they close, freeze runs sectors whose events never enter that pipeline, lead
+# sends decisions past the tail and opens a window without any, and grad runs an update while the regions
+# are closed.
+REGION_CLOCKS_TESTS ?= workload held freeze lead grad
 
 RESET_X_DIR = $(CHECKS_BUILD)/reset_x
 SCAN_DIR = $(CHECKS_BUILD)/scan_shift

@@ -135,6 +135,11 @@ no event or the statistics are frozen, else at the bank's next cycle without an 
 closed a STATS_READ or STATS_CLEAR completes within 10 clk_ch cycles of its synchronized request, with no
 sector window, and STATS_CLEAR_ALL takes about 7 cycles for each of its 512 contexts.
 
+While the regions are closed the timing of STATS_READ and STATS_CLEAR is exact. Counted in clk_ch edges from
+the edge at which the command's synchronized request rises, the slot is taken at edge 4, a clear writes zero
+into its entry at edge 7, and the acknowledge rises at edge 9. With the regions open the statistics clock
+already runs, so the slot is taken at edge 3 if its bank is free, and later while the bank has events.
+
 Collisions
 ----------
 
@@ -160,13 +165,31 @@ MAINT_CMD write while clk_ch is in reset or not     ERROR
 yet configured (ch_ready clear)
 maintenance command pending when rst_ch_n falls     completes with maint_aborted set; a STATS_CLEAR_ALL keeps
                                                     the entries it had cleared, a STATS_CLEAR that had taken
-                                                    its slot may have cleared its entry, and every other
-                                                    command has no effect, so software repeats an aborted clear
+                                                    its slot may have cleared its entry (see below), and every
+                                                    other command has no effect, so software repeats an
+                                                    aborted clear
 maintenance command pending when hresetn falls      cancelled in clk_ch; hclk takes no acknowledge until clk_ch
                                                     reports idle
 configuration or register read during any reset     reads return the register file's values
 of clk_ch
 ==================================================  ================================================================
+
+A clk_ch reset reaches the maintenance executor two clk_ch edges after its reset request rises, and the
+statistics unit one edge later. While the regions are closed, a STATS_CLEAR met by a reset therefore ends as
+the table gives, where n counts the clk_ch edges from the command's synchronized request to the reset request.
+Both requests pass two-flop synchronizers, so n also counts the edges from the first clk_ch edge after the
+hclk edge that completes the MAINT_CMD write to the first clk_ch edge that samples rst_ch_n low.
+
+==============  ===============  ================
+n               STATUS           entry
+==============  ===============  ================
+3 or less       maint_aborted    unchanged
+4 to 7          maint_aborted    0
+8 or more       maint_done       0
+==============  ===============  ================
+
+RDATA reads 0 in every case. With the regions open the slot's edge depends on the bank's events, so an
+aborted STATS_CLEAR may have cleared its entry or not.
 
 Broken sector timing
 --------------------

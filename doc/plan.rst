@@ -311,7 +311,8 @@ While ch_in_reset is set:
   request or completes one twice,
 * a maintenance request that was pending or arrives is answered with the aborted flag and no effect,
   except that an aborted STATS_CLEAR_ALL keeps the entries it had already cleared, and an aborted
-  STATS_CLEAR that had taken its slot may have cleared its entry,
+  STATS_CLEAR that had taken its slot may have cleared its entry (with the regions closed the interface
+  gives the edges at which it does),
 * the configuration shadows take their reset values.
 
 When ch_in_reset ends, hclk sees it fall, pushes the whole configuration again, and only then sets
