@@ -1,7 +1,8 @@
-# hand-off views: database, GDS, abstract, a timing view for each corner, netlist, parasitics and
-# constraints. The timing views are written from the constraints without the port drivers, since a
-# driver would be counted into every arc, and each corner in a session of its own. They are timed on
-# sign-off's parasitics, which the hand-off also carries, so that a top times the block as sign-off did.
+# hand-off views: database, GDS, abstract, a timing view for each mode and corner, netlist, parasitics
+# and constraints. The timing views are written from the constraints without the port drivers, since a
+# driver would be counted into every arc, and each in a session of its own with one corner loaded. They
+# are timed on sign-off's parasitics, which the hand-off also carries, so that a top times the block as
+# sign-off did.
 # The released layout is ECO 1's.
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(ECO1_FLOW)/eco1.odb
@@ -27,38 +28,39 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT) $(HA
 		$(PNR_RUN) -log $(HANDOFF)/logs/func_sdc.log flow/handoff_sdc.tcl > /dev/null \
 		|| { tail -3 $(HANDOFF)/logs/func_sdc.log; exit 1; }
 	grep 'mean arrival of' $(HANDOFF)/logs/func_sdc.log
-	grep -v '^set_driving_cell' $(HANDOFF)/dugong_tae_func.sdc > $(HANDOFF)/logs/views.sdc
-	for corner in SS TT FF; do \
-		spef=$(HANDOFF_SPEF_SS); test $$corner = TT && spef=$(HANDOFF_SPEF_TT); test $$corner = FF && spef=$(HANDOFF_SPEF_FF); \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$$spef HANDOFF_SDC=$(HANDOFF)/logs/views.sdc \
-			$(PNR_RUN) -log $(HANDOFF)/logs/$$corner.log flow/handoff.tcl > /dev/null \
-			|| { tail -3 $(HANDOFF)/logs/$$corner.log; exit 1; }; \
+	cp $(SDC_SHIFT) $(HANDOFF)/dugong_tae_shift.sdc
+	for mode in func shift; do \
+		grep -v '^set_driving_cell' $(HANDOFF)/dugong_tae_$$mode.sdc > $(HANDOFF)/logs/$${mode}_views.sdc; \
+		for corner in SS TT FF; do \
+			spef=$(HANDOFF_SPEF_SS); test $$corner = TT && spef=$(HANDOFF_SPEF_TT); test $$corner = FF && spef=$(HANDOFF_SPEF_FF); \
+			HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$$spef \
+				HANDOFF_SDC=$(HANDOFF)/logs/$${mode}_views.sdc \
+				$(PNR_RUN) -log $(HANDOFF)/logs/$${mode}_$$corner.log flow/handoff.tcl > /dev/null \
+				|| { tail -3 $(HANDOFF)/logs/$${mode}_$$corner.log; exit 1; }; \
+		done; \
 	done
 	cp $(HANDOFF_DB) $(HANDOFF)/dugong_tae.odb
 	cp $(HANDOFF_GDS) $(HANDOFF)/dugong_tae.gds
 	cp $(HANDOFF_SPEF_SS) $(HANDOFF)/dugong_tae.spef
-	cp $(SDC_SHIFT) $(HANDOFF)/dugong_tae_shift.sdc
 
 # the views read back: abstract against GDS, the timing views against the netlist, both modes'
-# constraints in fresh sessions, and the port slacks of a top of each timing view against sign-off's
+# constraints in fresh sessions, and the port slacks of a top of each timing view against sign-off's in
+# the view's mode
 handoff-check: flow/handoff_check.tcl flow/handoff_views.py flow/handoff_session.tcl
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
 	python3 flow/handoff_views.py top $(HANDOFF)/dugong_tae.v $(HANDOFF_CHECK)/top.v
-	for corner in SS TT FF; do \
-		HANDOFF_STEP=netlist HANDOFF_CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_CHECK_SDC=$(HANDOFF)/dugong_tae_func.sdc \
-			HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/func_$$corner.tsv \
-			$(PNR_RUN) -log $(HANDOFF_CHECK)/func_$$corner.log flow/handoff_check.tcl > /dev/null \
-			|| { tail -3 $(HANDOFF_CHECK)/func_$$corner.log; exit 1; }; \
-		HANDOFF_STEP=top HANDOFF_CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_TOP=$(HANDOFF_CHECK)/top.v \
-			HANDOFF_ARRIVALS=$(HANDOFF_CHECK)/func_$$corner.tsv HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/top_$$corner.tsv \
-			$(PNR_RUN) -log $(HANDOFF_CHECK)/top_$$corner.log flow/handoff_check.tcl > /dev/null \
-			|| { tail -3 $(HANDOFF_CHECK)/top_$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			HANDOFF_STEP=netlist HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF=$(HANDOFF) \
+				HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/$${mode}_$$corner.tsv \
+				$(PNR_RUN) -log $(HANDOFF_CHECK)/$${mode}_$$corner.log flow/handoff_check.tcl > /dev/null \
+				|| { tail -3 $(HANDOFF_CHECK)/$${mode}_$$corner.log; exit 1; }; \
+			HANDOFF_STEP=top HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_TOP=$(HANDOFF_CHECK)/top.v \
+				HANDOFF_ARRIVALS=$(HANDOFF_CHECK)/$${mode}_$$corner.tsv HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/top_$${mode}_$$corner.tsv \
+				$(PNR_RUN) -log $(HANDOFF_CHECK)/top_$${mode}_$$corner.log flow/handoff_check.tcl > /dev/null \
+				|| { tail -3 $(HANDOFF_CHECK)/top_$${mode}_$$corner.log; exit 1; }; \
+		done; \
 	done
-	HANDOFF_STEP=constraints HANDOFF_CORNER=SS HANDOFF=$(HANDOFF) HANDOFF_CHECK_SDC=$(HANDOFF)/dugong_tae_shift.sdc \
-		HANDOFF_CHECK_OUT=$(HANDOFF_CHECK)/shift_SS.tsv \
-		$(PNR_RUN) -log $(HANDOFF_CHECK)/shift_SS.log flow/handoff_check.tcl > /dev/null \
-		|| { tail -3 $(HANDOFF_CHECK)/shift_SS.log; exit 1; }
 	python3 flow/handoff_views.py check --views $(HANDOFF) --check $(HANDOFF_CHECK) \
-		--signoff-timing $(HANDOFF_SIGNOFF)/timing/func --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--constraints func_SS func_TT func_FF shift_SS
+		--signoff-timing $(HANDOFF_SIGNOFF)/timing --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --modes func shift

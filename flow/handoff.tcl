@@ -1,5 +1,6 @@
 source flow/handoff_session.tcl
 set platform $::env(PLATFORM_DIR)
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 
@@ -22,10 +23,11 @@ set ::clock_tree_built 1
 read_quietly read_sdc $::env(HANDOFF_SDC)
 read_quietly report_worst_slack -max
 
-write_timing_model -library_name dugong_tae_[string tolower $corner] $out/dugong_tae_[string tolower $corner].lib
+set view dugong_tae_${mode}_[string tolower $corner]
+write_timing_model -library_name $view $out/$view.lib
 
-# corner-free views from the slow session
-if {$corner eq "SS"} {
+# corner-free views from the slow functional session
+if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef $out/dugong_tae.lef
     write_verilog $out/dugong_tae.v
 }

@@ -1,6 +1,8 @@
 source flow/handoff_session.tcl
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF)
+set sdc $views/dugong_tae_$mode.sdc
 set out [open $::env(HANDOFF_CHECK_OUT) w]
 
 proc emit {args} {
@@ -26,6 +28,10 @@ set interfaces {
     {equalizer outputs} {eq_coef[*]}
     {bus inputs} {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}
     {bus outputs} {hrdata[*] hreadyout hresp}
+}
+# scan_clk times every port in shift, the scan ports and the channel reset among them
+if {$mode eq "shift"} {
+    lappend interfaces {scan inputs} {scan_in[*] scan_en test_mode} {scan outputs} {scan_out[*]} {channel reset} {rst_ch_n}
 }
 
 # the worst setup and hold slack of each interface port
@@ -54,19 +60,16 @@ foreach library [corner_libraries $corner] {
 
 # the hand-off netlist with its parasitics and the kit's libraries, where the parasitics and the
 # constraints must read, and the first timing run, without a message
-if {$::env(HANDOFF_STEP) in {constraints netlist}} {
-    set sdc $::env(HANDOFF_CHECK_SDC)
+if {$::env(HANDOFF_STEP) eq "netlist"} {
     read_verilog $views/dugong_tae.v
     link_design dugong_tae
     read_view parasitics read_spef $views/dugong_tae.spef
     set ::clock_tree_built 1
     read_view [file tail $sdc] read_sdc $sdc
     read_view parasitics report_worst_slack -max
-}
 
-# what the timing views stand for: the clocks, the clocks that time each port, the ports of each
-# interface, and the clock arrivals that port budgets count from
-if {$::env(HANDOFF_STEP) eq "netlist"} {
+    # what the timing views stand for: the clocks, the clocks that time each port, the ports of each
+    # interface, and the clock arrivals that port budgets count from
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             emit clock [get_name $clock] [get_full_name $source]
@@ -113,7 +116,7 @@ if {$::env(HANDOFF_STEP) eq "netlist"} {
 
 # a top of the block's timing view alone, with the port budgets of the hand-off constraints as delays
 if {$::env(HANDOFF_STEP) eq "top"} {
-    read_view timing_view read_liberty $views/dugong_tae_[string tolower $corner].lib
+    read_view timing_view read_liberty $views/dugong_tae_${mode}_[string tolower $corner].lib
     read_verilog $::env(HANDOFF_TOP)
     link_design dugong_tae_top
 
@@ -154,7 +157,7 @@ if {$::env(HANDOFF_STEP) eq "top"} {
     }
 
     # the block's inner pins are not in the top, so each reference pin goes in by name
-    set file [open $views/dugong_tae_func.sdc]
+    set file [open $sdc]
     set text [regsub -all -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [read $file] {-reference_pin {\1}}]
     close $file
     set top_sdc [file rootname $::env(HANDOFF_CHECK_OUT)].sdc

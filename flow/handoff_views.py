@@ -195,6 +195,7 @@ def read_liberty(path):
                 group = group.parent
             else:
                 attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+                attribute = attribute or re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*;', line)
                 if attribute:
                     group.attributes[attribute.group(1)] = attribute.group(2)
     return root
@@ -211,11 +212,16 @@ def liberty_pins(root):
                     continue
                 direction = pin.attributes.get("direction", group.attributes.get("direction"))
                 arcs = set()
+                period = None
                 for timing in pin.groups:
                     if timing.kind == "timing":
                         attributes = timing.attributes
                         arcs.add((attributes.get("timing_type", "combinational"), attributes.get("related_pin")))
-                pins[pin.name] = {"direction": direction, "clock": pin.attributes.get("clock") == "true", "arcs": arcs}
+                        if attributes.get("timing_type") == "minimum_period":
+                            period = max((float(constraint.attributes["values"]) for constraint in timing.groups
+                                          if "values" in constraint.attributes), default=None)
+                pins[pin.name] = {"direction": direction, "clock": pin.attributes.get("clock") == "true", "arcs": arcs,
+                                  "period": period}
     return [cell.name for cell in cells], pins
 
 
@@ -258,7 +264,8 @@ def check_liberty(path, ports, facts, report):
     untimed = sorted(port for port in facts["members"] if port not in facts["timed"])
     report.append("  %s: %d pins, clock pins %s, arcs of %d interface ports (%d without paths, so without arcs)"
                   % (path.split("/")[-1], len(pins), " ".join(sorted(clock_pins)), len(facts["members"]), len(untimed)))
-    return faults, untimed
+    periods = {name: pins[name]["period"] for name in clock_pins}
+    return faults, untimed, periods
 
 
 def read_facts(path):
@@ -300,6 +307,60 @@ def signoff_slacks(path, ports):
     return worst
 
 
+def compare_slacks(arguments, mode, report, faults):
+    corners = arguments.corners
+    report.append("")
+    report.append("Port slacks in ps in %s, a top of each %s view against sign-off's table of each end's worst path" % (mode, mode))
+    report.append("  %-28s %-6s %s" % ("interface", "check", " ".join("%-24s" % corner for corner in corners)))
+    report.append("  %-28s %-6s %s" % ("", "", " ".join("%-24s" % "   view sign-off apart ports" for corner in corners)))
+    rows = {}
+    left_out = {}
+    worse = []
+    for corner in corners:
+        facts = read_facts("%s/%s_%s.tsv" % (arguments.check, mode, corner))
+        view = read_facts("%s/top_%s_%s.tsv" % (arguments.check, mode, corner))["slacks"]
+        signed = signoff_slacks("%s/%s/%s/sta.tsv" % (arguments.signoff_timing, mode, corner), set(facts["members"]))
+        for interface, members in facts["interfaces"].items():
+            for word in ("setup", "hold"):
+                keys = [(port, word) for port in members if (port, word) in view or (port, word) in signed]
+                common = [key for key in keys if key in view and key in signed]
+                for key in keys:
+                    if key not in signed:
+                        left_out.setdefault((interface, word), set()).add(key[0])
+                    elif key not in view:
+                        faults.append("%s %s at %s in %s: sign-off times it, the view does not" % (key[0], word, corner, mode))
+                for key in common:
+                    difference = view[key] - signed[key]
+                    if difference > SLACK_TOLERANCE:
+                        faults.append("%s %s at %s in %s: the view gives %.1f, %.1f ps more than sign-off"
+                                      % (key[0], word, corner, mode, view[key], difference))
+                    elif difference < -SLACK_TOLERANCE:
+                        worse.append((difference, key[0], word, corner))
+                if not common:
+                    rows.setdefault((interface, word), {})[corner] = "no path"
+                    if keys:
+                        faults.append("%s %s at %s in %s: no port to compare" % (interface, word, corner, mode))
+                    continue
+                worst_view = min(view[key] for key in common)
+                worst_signed = min(signed[key] for key in common)
+                rows.setdefault((interface, word), {})[corner] = "%7.1f %7.1f %+5.1f %3d" % (
+                    worst_view, worst_signed, worst_view - worst_signed, len(common))
+                if abs(worst_view - worst_signed) > SLACK_TOLERANCE:
+                    faults.append("%s %s at %s in %s: worst slack %.1f in the view, %.1f in sign-off"
+                                  % (interface, word, corner, mode, worst_view, worst_signed))
+    for (interface, word), cells in rows.items():
+        report.append("  %-28s %-6s %s" % (interface, word, " ".join("%-24s" % cells.get(corner, "") for corner in corners)))
+    report.append("  view and sign-off: worst slack, then their difference; allowed %.1f ps" % SLACK_TOLERANCE)
+    for (interface, word), ports in sorted(left_out.items()):
+        report.append("  left out of %s %s: %s" % (interface, word, " ".join(sorted(ports))))
+    if worse:
+        worse.sort()
+        report.append("  %d port slacks read more than %.1f ps lower in the view than in sign-off's row for the port, at most"
+                      % (len(worse), SLACK_TOLERANCE))
+        report.append("  %.1f ps (%s %s at %s): %s" % (-worse[0][0], worse[0][1], worse[0][2], worse[0][3],
+                      " ".join(sorted({"%s/%s" % (port, word) for _, port, word, _ in worse}))))
+
+
 def check(arguments):
     report = []
     faults = []
@@ -311,76 +372,47 @@ def check(arguments):
 
     report.append("")
     report.append("Timing views against the netlist")
-    untimed = []
-    for corner in arguments.corners:
-        facts = read_facts("%s/func_%s.tsv" % (arguments.check, corner))
-        liberty_faults, untimed = check_liberty("%s/dugong_tae_%s.lib" % (views, corner.lower()), ports, facts, report)
-        faults.extend("liberty %s: %s" % (corner, fault) for fault in liberty_faults)
-    if untimed:
-        report.append("  interface ports that no path reaches: %s" % " ".join(untimed))
+    for mode in arguments.modes:
+        untimed = []
+        periods = {}
+        for corner in arguments.corners:
+            facts = read_facts("%s/%s_%s.tsv" % (arguments.check, mode, corner))
+            liberty = "%s/dugong_tae_%s_%s.lib" % (views, mode, corner.lower())
+            liberty_faults, untimed, periods[corner] = check_liberty(liberty, ports, facts, report)
+            faults.extend("liberty %s %s: %s" % (mode, corner, fault) for fault in liberty_faults)
+        if untimed:
+            report.append("  interface ports that no path reaches in %s: %s" % (mode, " ".join(untimed)))
 
-    for corner in arguments.corners:
-        messages = read_facts("%s/top_%s.tsv" % (arguments.check, corner))["messages"]
-        faults.extend("liberty %s: %s" % (corner, message) for message in messages)
+        # the corners come from slow to fast, so each clock's minimum period must fall from one to the next.
+        # A view written with several corners loaded keeps the slow period.
+        for clock in sorted(set().union(*periods.values())):
+            values = [periods[corner].get(clock) for corner in arguments.corners]
+            report.append("  minimum period of %s in %s: %s ps" % (clock, mode, ", ".join(
+                "%s %s" % (corner, "none" if value is None else "%.1f" % value) for corner, value in zip(arguments.corners, values))))
+            if None in values:
+                faults.append("liberty %s: a view gives %s no minimum period" % (mode, clock))
+            elif any(faster >= slower for slower, faster in zip(values, values[1:])):
+                faults.append("liberty %s: the minimum period of %s does not fall from %s to %s"
+                              % (mode, clock, arguments.corners[0], arguments.corners[-1]))
+
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            messages = read_facts("%s/top_%s_%s.tsv" % (arguments.check, mode, corner))["messages"]
+            faults.extend("liberty %s %s: %s" % (mode, corner, message) for message in messages)
 
     report.append("")
     report.append("Parasitics and constraints in fresh sessions of the hand-off netlist and the kit's libraries")
-    for session in arguments.constraints:
-        facts = read_facts("%s/%s.tsv" % (arguments.check, session))
-        report.append("  parasitics and %s constraints at %s: %d messages" % (*session.split("_"), len(facts["messages"])))
-        faults.extend("%s: %s" % (session.replace("_", " at "), message) for message in facts["messages"])
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            facts = read_facts("%s/%s_%s.tsv" % (arguments.check, mode, corner))
+            report.append("  parasitics and %s constraints at %s: %d messages" % (mode, corner, len(facts["messages"])))
+            faults.extend("%s at %s: %s" % (mode, corner, message) for message in facts["messages"])
 
     report.append("")
-    report.append("Port slacks in ps, a top of each timing view against sign-off's table of each end's worst path. A port")
-    report.append("whose path is not the worst at its end has no row there and is left out of both worst slacks.")
-    report.append("  %-28s %-6s %s" % ("interface", "check", " ".join("%-24s" % corner for corner in arguments.corners)))
-    report.append("  %-28s %-6s %s" % ("", "", " ".join("%-24s" % "   view sign-off apart ports" for corner in arguments.corners)))
-    rows = {}
-    left_out = {}
-    worse = []
-    for corner in arguments.corners:
-        facts = read_facts("%s/func_%s.tsv" % (arguments.check, corner))
-        view = read_facts("%s/top_%s.tsv" % (arguments.check, corner))["slacks"]
-        signed = signoff_slacks("%s/%s/sta.tsv" % (arguments.signoff_timing, corner), set(facts["members"]))
-        for interface, members in facts["interfaces"].items():
-            for word in ("setup", "hold"):
-                keys = [(port, word) for port in members if (port, word) in view or (port, word) in signed]
-                common = [key for key in keys if key in view and key in signed]
-                for key in keys:
-                    if key not in signed:
-                        left_out.setdefault((interface, word), set()).add(key[0])
-                    elif key not in view:
-                        faults.append("%s %s at %s: sign-off times it, the view does not" % (key[0], word, corner))
-                for key in common:
-                    difference = view[key] - signed[key]
-                    if difference > SLACK_TOLERANCE:
-                        faults.append("%s %s at %s: the view gives %.1f, %.1f ps more than sign-off"
-                                      % (key[0], word, corner, view[key], difference))
-                    elif difference < -SLACK_TOLERANCE:
-                        worse.append((difference, key[0], word, corner))
-                if not common:
-                    rows.setdefault((interface, word), {})[corner] = "no path"
-                    if keys:
-                        faults.append("%s %s at %s: no port to compare" % (interface, word, corner))
-                    continue
-                worst_view = min(view[key] for key in common)
-                worst_signed = min(signed[key] for key in common)
-                rows.setdefault((interface, word), {})[corner] = "%7.1f %7.1f %+5.1f %3d" % (
-                    worst_view, worst_signed, worst_view - worst_signed, len(common))
-                if abs(worst_view - worst_signed) > SLACK_TOLERANCE:
-                    faults.append("%s %s at %s: worst slack %.1f in the view, %.1f in sign-off"
-                                  % (interface, word, corner, worst_view, worst_signed))
-    for (interface, word), cells in rows.items():
-        report.append("  %-28s %-6s %s" % (interface, word, " ".join("%-24s" % cells.get(corner, "") for corner in arguments.corners)))
-    report.append("  view and sign-off: worst slack, then their difference; allowed %.1f ps" % SLACK_TOLERANCE)
-    for (interface, word), ports in sorted(left_out.items()):
-        report.append("  left out of %s %s: %s" % (interface, word, " ".join(sorted(ports))))
-    if worse:
-        worse.sort()
-        report.append("  %d port slacks read more than %.1f ps lower in the view than in sign-off's row for the port, at most"
-                      % (len(worse), SLACK_TOLERANCE))
-        report.append("  %.1f ps (%s %s at %s): %s" % (-worse[0][0], worse[0][1], worse[0][2], worse[0][3],
-                      " ".join(sorted({"%s/%s" % (port, word) for _, port, word, _ in worse}))))
+    report.append("A port whose path is not the worst at its end has no row in sign-off's table and is left out of")
+    report.append("both worst slacks.")
+    for mode in arguments.modes:
+        compare_slacks(arguments, mode, report, faults)
 
     report.append("")
     if faults:
@@ -405,8 +437,8 @@ if __name__ == "__main__":
     views.add_argument("--check", required=True)
     views.add_argument("--signoff-timing", required=True)
     views.add_argument("--lyt", required=True)
-    views.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-    views.add_argument("--constraints", nargs="+", default=[])
+    views.add_argument("--modes", nargs="+", default=["func"])
+    views.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="from slow to fast")
     arguments = parser.parse_args()
     if arguments.command == "top":
         write_top(arguments.netlist, arguments.top)
