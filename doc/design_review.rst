@@ -288,8 +288,10 @@ the directed simulation then ran again on the final patch with every check passi
        do, gives the right result.
      - minor
      - The specification and the interface now state that an aborted STATS_CLEAR that had taken its slot
-       may have cleared its entry. The design is unchanged.
-     - reset_ch checks the aborted flag and RDATA only. No run sweeps a reset across a STATS_CLEAR (open).
+       may have cleared its entry, and from 1.2 the interface gives the edges at which it does with the
+       regions closed. The design is unchanged.
+     - reset_ch checks the aborted flag and RDATA only in 1.1. From 1.2 it sweeps rst_ch_n across a STATS_CLEAR
+       with the regions closed, offsets 0 to 12, against the interface's exact edges (ECO 2).
    * - E8
      - No fault. Completion of STATS_READ and STATS_CLEAR with the regions closed, counted from the rise of the
        synchronized request in clk_ch to the acknowledge. It took 10 cycles with the held step in the slot's
@@ -307,3 +309,166 @@ the directed simulation then ran again on the final patch with every check passi
      - The held run (ECO 1) reads, clears and reads with the regions closed, against the model.
      - held. On the 1.0 RTL its first read with the regions closed fails the bound (still busy after 68.3 ns,
        bound 48.3 ns).
+
+
+Review of the gradient-array fix
+--------------------------------
+
+The patched sources of ECO 2 (``eco/eco2/rtl.patch`` on the gradient array, the control group and the top
+level, with the update unit and the gate wrapper as they stand) were worked against the Gradient array, Update,
+Sector strobe, Sector timing rules, Clocks and gating and Resets sections and the interface's collisions and
+broken sector timing. A directed simulation of the whole block ran every case below on the patch and on release
+1.1, with a step number in the raw samples so that the history behind every accumulated step could be checked,
+and then on the patch with the fix of G8 and, separately, that of G11.
+
+The first form of the patch qualified the take and the overrun with the extractor's own edge and gave the
+gradient array one edge after the extractor's last. That edge took the held step, but it also repeated the held
+step's samples in the history, cleared a sector end registered at the extractor's last edge before the update
+saw it, so that a sector ending at L = F + A + 120 got no update, and made a sector ending at F + A + 119 read
+coefficient 0 twice. An update that starts while the array's clock is stopped also missed the read of
+coefficient 0, as in release 1.1 one cycle earlier. The patch now keeps a step new to the array until the
+array's clock has passed an edge with it, drops the extra edge, and clocks the array with the update while a
+sector end waits. The cases of those findings now pass, apart from the history repeat of an array edge
+while the regions are closed, which release 1.1 has as well (G8).
+
+In the cases below A is 64, F is the first cycle with sec_gate low and L the cycle of a sector's last in-sector
+det_valid. The regions take the decisions up to F + A + 128, as the interface states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - No fault. An update during a window, with the next sector starting at L + 11 and, in a second run, at
+       L + 5, and the regions open throughout. The steps of cycles L + 5 to L + 30 set grad_overrun and added
+       nothing (20 and 26 steps), and each update read every accumulator once. Every accumulator, shadow and
+       flag equalled release 1.1's, since a step is always new while the regions are open. The outcome holds.
+     - none
+     - none
+     - gaps (a phase with a 10-cycle gap)
+   * - G2
+     - No fault. A strobe inside the tail, 161 cycles after L, loaded the complete set. A strobe during an
+       update loaded nothing and set strobe_miss, both with the regions open and with the regions closed while
+       the update still ran. The outcome holds.
+     - none
+     - none
+     - gaps and workload (coefficients after every strobe), idle_ahb (strobes with the gates closed)
+   * - G3
+     - No fault. A clk_ch reset in the middle of an update with the regions open, and again with the regions
+       closed and the update still running. The update stopped, the accumulators, shadows and flags took their
+       reset values, and no update, sector end or overrun followed, also when the next window opened with the
+       held steps dropped. The reset clears grad_fresh, so no step made before it is new afterwards. With the
+       regions closed the held step set one overrun where release 1.1 set one at each update edge. The outcome
+       holds.
+     - none
+     - none
+     - reset_ch, with the regions open only
+   * - G4
+     - No fault. The interface has no command that reads the gradient array, and only the update reads the
+       accumulators. A COEF_READ issued during an update waited until the update finished and returned the new
+       shadow value. A COEF_READ while the regions were closed and a sector end waited (L = F + A + 120) opened
+       both clocks, the update ran first and the command returned its value, 107. Release 1.1 returned 0 there,
+       because its update missed the read of coefficient 0. The outcome holds.
+     - none
+     - none
+     - none targets a COEF_READ during an update. gaps and idle_ahb read coefficients between sectors.
+   * - G5
+     - No fault in what is counted. An overrun with the regions closed. A sector ended at L = F + A + 105, the
+       next began 11 cycles later, and the first sector's update still ran when the regions closed. The step at
+       the extractor's output set grad_overrun once and added nothing, it was taken neither after the update nor
+       when the next window opened, and the four steps in the extractor's stages were each taken once in that
+       window, followed by one sector end and an update that read all 24 accumulators once. Release 1.1 flagged
+       the held step at each of the 12 update edges after the close, took it at the edge after the update and
+       took it again when the window opened. The history of those four steps is G8.
+     - none
+     - none
+     - grad (ECO 2), whose held step meets the update after the close; on release 1.1 it fails
+   * - G6
+     - No fault. A short gap, sec_gate low for 1 and for 3 cycles between two windows. The tail counter
+       reloads to A + 128 while sec_gate is high, so the regions never close, and the two sectors gave two
+       updates with release 1.1's values. Regions closed for 1 to 4 edges by a window that opens as the tail
+       runs out, with steps in flight, took every step once and gave release 1.1's accumulators. The alignment
+       unit stops too, so the ten steps after such a closure see a gap of its length in their samples, as in
+       release 1.1 and as the lead rule expects. The outcome holds.
+     - none
+     - none
+     - gaps, with the windows case (ECO 2) for gaps of 1 to 3 cycles. No run closes the regions for a few
+       edges.
+   * - G7
+     - No fault. The regions reopened with a step held at the extractor's output (sec_gate in cycles 0 to 99,
+       det_valid in 80 to 599, a window at 1,000). The held step was taken at the array's first edge after the
+       restart, the four steps in the extractor's stages were taken once each, and one sector end followed them,
+       after which the update read all 24 accumulators once. 212 steps were taken, and every accumulator and
+       shadow equalled those of one open window that ends with the last step taken, as in release 1.1. The
+       in-sector flags still move at every edge of the array's clock, but they only repeat the held step's flag,
+       which adds no sector end and loses none.
+     - none
+     - none
+     - held and lead (closed_regions), which count the steps
+   * - G8
+     - The raw-sample history still shifts at every edge of the array's clock, also when the step is not new.
+       Each edge that the array passes while the regions are closed, for an update or for a sector end that
+       waits, pushes the held step's samples again, and the steps still in the extractor's stages later take
+       their gradients from that history. In the case of G5 the four steps saw the held step up to ten times
+       in their windows of eleven samples, all 20 equalizer accumulators of the next update differed from those
+       of a correct history by up to 3,758 (THR_GRAD 2047), and five shadows differed by 1. The target
+       accumulators matched. A sector that starts 3 to 5 cycles after one ending at F + A + 120, with a strobe
+       starting the waiting update while the regions are closed, gave the same repeat. Release 1.1 has it too,
+       and the patch neither adds nor removes it. Both cases break two timing rules.
+     - minor
+     - Not changed in 1.2. The interface now states that the equalizer gradients of the held steps are not
+       specified after an update that ran with the regions closed. The fix found, a hold enable on the 352
+       history registers when the step is not new, removed every repeat in the directed cases; it is left
+       open, since the ECO would rebuild the history's whole fan-in.
+     - grad adapts the target only (CTRL 0x2), and the model refuses this case with equalizer adaptation on.
+       On 1.2 with CTRL 0x3 the equalizer shadows came out 1 to 4 LSB off the model (open).
+   * - G9
+     - No fault. A sector ending at each L from F + A + 118 to F + A + 122 with no complete shadow set, then a
+       strobe, a COEF_READ or nothing while the regions were closed, then a window. Each sector's update read
+       all 24 accumulators once, its gradients equalled those of the same sector in an open window, and the
+       accumulators were left clear. In a wider sweep, L from F + A + 100 to F + A + 132 with a strobe or a
+       COEF_READ at each cycle from F + A + 121 to F + A + 176 or with neither, this held in all 7,458 cases.
+       Release 1.1 read coefficient 0 wrongly in 320 of them, all at L = F + A + 119 and F + A + 120. The
+       outcome holds.
+     - none
+     - none
+     - none. No bench run ends a sector in the last eight cycles that the regions take. Proposed: the sweep
+       above, with COEF_READ of every shadow and DIAG_READ against the model.
+   * - G10
+     - No fault. The same sweep with a complete shadow set left by an earlier sector, which keeps the update's
+       clock running. Each update read every accumulator once and matched the open window. Release 1.1 gave
+       coefficient 0 a shadow of -207, the previous update's, at F + A + 119 and F + A + 120. For L from
+       F + A + 121 the sector end is still in the array's flag pipeline when the regions close, so a strobe
+       in the closed time loads the earlier set and the sector's update runs in the next window on top of it,
+       as in release 1.1. The outcome holds.
+     - none
+     - none
+     - none. The sweep proposed under G9.
+   * - G11
+     - A sector end registered at the array's last edge (L = F + A + 120) waits with both clocks stopped until a
+       strobe, a COEF_READ or the next window opens the update. The plan has the update region open while an
+       update is pending, but neither release 1.1 nor the patch opens it for a waiting sector end. With no
+       complete set, a strobe 216 cycles after L started the update, found the set incomplete and set
+       strobe_miss, where an open window loads the set.
+     - minor
+     - The plan's update row no longer lists a pending update, which no release had, and the plan states that
+       a waiting sector end starts its update when the update's or the array's region next opens. The enable
+       change found (the update's enable takes the waiting sector end, and the array's term becomes that end
+       alone) ran the update two cycles after the close in the directed cases and changed only 22 strobes of
+       the wide sweep, each to a load; it is left open for a later release.
+     - none (open). The sweep proposed under G9, with strobe_miss and eq_coef checked.
+   * - G12
+     - The 1.2 text is not yet written for this patch. The plan's region table should give the gradient
+       array's new condition (the update's clock passes while a sector end waits). The interface makes a step in
+       L + 5 to L + 30 an overrun, and a step in flight at the close one that counts once when it leaves. In
+       G5 the four steps in flight belong to both rows and were taken.
+     - minor
+     - The plan's region table gives the array's new term, and the interface's broken sector timing has rows
+       for the step at the extractor's output at the close (an overrun while the update runs) and for the steps
+       behind it (taken once when the next window opens).
+     - grad (ECO 2), against the model

@@ -158,6 +158,10 @@ strobe with the set incomplete                      nothing loads and strobe_mis
 strobe while the regions are closed                 the strobe opens the update gate itself and loads normally
 in-sector event during an update                    not accumulated, but counted in the statistics; grad_overrun is
                                                     set, and the update completes the shadow set
+update running when the regions close, with steps   the step at the extractor's output meets the update and sets
+still in the extractor                              grad_overrun. The steps in the extractor leave when the next
+                                                    window opens, each is accumulated once, and their sector's
+                                                    update follows.
 configuration write during a push                   the write waits (HREADYOUT low) until the push is acknowledged,
                                                     then lands and starts another push
 MAINT_CMD write while a command is in flight        ERROR; the command in flight is not disturbed
@@ -208,8 +212,33 @@ in cycles L + 5 to L + 30           the step meets the update of the sector that
 in cycles L + 1 to L + 4            not specified. Each accumulator may take the step into the running
                                     update, into the next one, or into neither.
 in cycles R + 1 to F + A + 128      the data regions take the step, and it counts once.
+in cycle C - 4, while the update    the step meets the update. It adds nothing to the accumulators and
+of the sector that ended in L runs  sets grad_overrun, and it counts in the statistics as usual.
+(L + 5 <= C - 4 <= L + 30)
+in cycle C - 4 otherwise, and in    the gradient array takes the step when the next window opens the
+cycles C - 3 to C                   regions, once, and the sector whose last steps these are ends there
+                                    and starts its update. The update completes and a strobe 160 or
+                                    more cycles after the window's first cycle loads its set.
 before R + 1 or after F + A + 128   the step counts nowhere and starts no update.
 ==================================  ====================================================================
+
+C is the last cycle whose step the regions take before they close, so the step of cycle C - 4 is at the
+extractor's output and those of cycles C - 3 to C wait in it.
+
+A close with the step of cycle C - 4 one to four cycles after a sector's last in-sector det_valid is not
+specified. The sector's update then starts while the regions are closed if a complete shadow set, a strobe
+or a coefficient request keeps the update region open, and otherwise when the next window opens, when the
+held steps meet it and set grad_overrun and their own sector starts no update.
+
+When an update runs after the regions close, the gradient array's clock runs with it while the extractor's
+output stands still, and the array's sample history fills with the raw samples of the step at the output.
+The equalizer gradients of the held steps taken when the next window opens are then not specified. Their
+target gradients, the steps taken, the weights and grad_overrun are as above.
+
+sec_gate low for one to three cycles between two windows does not close the regions. The tail counter
+counts down from A + 128 while sec_gate is low and reloads when it rises again, so the regions stay open
+and the two windows act as one. Every step of both sectors counts once and each sector starts its update
+as if the windows were joined.
 
 The update's range ends at L + 2 EQ_TAPS + 10 in general, since it takes one accumulator a cycle. An
 update that meets steps is not disturbed. It takes the accumulators of its own sector, marks the shadow
@@ -228,6 +257,11 @@ Release 1.0 counted the step at the extractor's output again in every cycle in w
 clock ran while the regions were closed. Unless the statistics were frozen, a statistics command in that
 time found no free cycle in its bank and waited for the next sector window, so software had to open a
 sector window before it read the statistics after such a sector.
+
+Release 1.1 took the step at the extractor's output into the gradient array at every edge of the array's
+clock. With an update running after the regions closed, that step set grad_overrun at each edge of the
+update, was taken at the edge after it and again when the next window opened, and so entered the next
+sector's update twice.
 
 SRAM behaviour
 --------------

@@ -192,6 +192,25 @@ These are the derivatives of the margin with respect to the coefficients, with t
 sign-data. Each of the 2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates. xq(k + CUR - j)
 reaches CUR positions past the newest window sample, so the raw samples of steps s-7 to s+3 are held.
 
+The gradient array takes each in-sector step once, at the first edge of its clock at which the step is new
+at the extractor's output. A step is new from the extractor's edge that puts it there until the array's
+clock has passed an edge with it there. The control group keeps this in ``grad_fresh``, on the ungated
+clock, and gives the array ``grad_new``. Only a new step is accumulated, and only a new step that meets a
+running update sets grad_overrun. The in-sector flags, the sector end and the sample history move on every
+edge of the array's clock.
+
+The array's region is open as align's, while the update runs, and at every edge at which the update's clock
+passes while a sector end waits in the array. An update that starts while the regions are closed, because a
+complete shadow set, a strobe or a COEF_READ keeps the update region open, therefore reads and clears every
+accumulator. A sector end that waits while neither region is open starts its update when one of them next
+opens.
+
+Release 1.1 took the step at the extractor's output at every edge of the array's clock. When an update ran
+on after the regions closed, the held step was flagged again at each of its edges, taken once more at the
+edge after the update, since the gate's enable register lags by one cycle, and taken again when the next
+window opened, so it entered the next sector's sums twice. An update that started while the regions were
+closed, with a complete shadow set pending, began one edge before the array's clock and lost accumulator 0.
+
 Update
 ~~~~~~
 
@@ -283,9 +302,10 @@ surv        as align
 extract     as align
 stats       as align, for one edge after the extractor's last, while its pipeline holds an event, or a
             statistics request is pending
-grad        as align, or the update runs
-update      as align, update pending or running, shadow set complete and not yet taken,
-            a strobe or load in flight, or a coefficient request pending
+grad        as align, while the update runs, or at an edge of the update's clock while a sector end
+            waits in the array
+update      as align, update running, shadow set complete and not yet taken, a strobe or load in
+            flight, or a coefficient request pending
 ==========  ==============================================================================
 
 A region's reset is an input of its enable, so its registers see the reset and at least one edge after it.
