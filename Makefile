@@ -83,7 +83,7 @@ early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
 # continuous integration
-ci: model-test bench eco1-model-test eco1-bench ci-flow equivalence early
+ci: model-test bench eco1-model-test eco2-model-test eco2-bench ci-flow equivalence early
 
 model-test:
 	python3 -m pytest -q model
