@@ -140,6 +140,12 @@ the edge at which the command's synchronized request rises, the slot is taken at
 into its entry at edge 7, and the acknowledge rises at edge 9. With the regions open the statistics clock
 already runs, so the slot is taken at edge 3 if its bank is free, and later while the bank has events.
 
+FLAGS_CLEAR acts at a fixed clk_ch edge. Counted in clk_ch edges from the edge at which the command's
+synchronized request rises, it clears the flags at edge 2, and a strobe that misses sets strobe_miss at the
+fourth edge of its sequence. A miss at edge 2 or later leaves strobe_miss set, and an earlier one is cleared.
+The request passes a two-flop synchronizer, so a missed strobe that the first clk_ch edge after the hclk
+edge completing the MAINT_CMD write samples, or a later edge, leaves strobe_miss set.
+
 Collisions
 ----------
 
