@@ -19,17 +19,20 @@ file in ``build/handoff/``             contents
 ``dugong_tae.odb``                     routed database
 ``dugong_tae.gds``                     layout, merged with the kit's cells; the SRAM macros are LEF views
 ``dugong_tae.lef``                     abstract: outline, pins, obstructions
-``dugong_tae_ss.lib``, ``_tt``,        timing views at SS, TT and FF, each written in a session of its own
-``_ff``                                on sign-off's parasitics
+``dugong_tae_func_ss.lib``, ``_tt``,   functional timing views at SS, TT and FF, each written in a session of
+``_ff``                                its own on sign-off's parasitics
+``dugong_tae_shift_ss.lib``, ``_tt``,  shift timing views at SS, TT and FF, written the same way, with
+``_ff``                                scan_clk as their clock
 ``dugong_tae.v``                       routed netlist with scan
 ``dugong_tae.spef``                    sign-off's extracted parasitics of the routed block
 ``dugong_tae_func.sdc``,               the block's constraints in the functional and shift modes
 ``dugong_tae_shift.sdc``
 =====================================  ===================================================================
 
-The timing views are written from the functional constraints without the port drivers, so that the
-driver of the clock port is not counted into every arc. They hold the functional mode only, so scan_clk
-is not a clock pin of the views. The hand-off functional SDC names the reference register of each mean
+The timing views are written from each mode's constraints without the port drivers, so that the
+driver of the clock port is not counted into every arc. The functional views have clk_ch and hclk as
+clock pins and the shift views scan_clk; in shift, scan_en and test_mode are held high, so they have no
+arcs, and no view times a change of scan_en. The hand-off functional SDC names the reference register of each mean
 clock arrival (``-reference_pin``) in place of the sign-off helper that the project's own constraints
 call, so it loads with the hand-off netlist and the kit's Liberty alone. ``make handoff-check`` reads
 every view back. Its port slacks from the Liberty views lie within 1.2 ps of sign-off's for each

@@ -46,8 +46,10 @@ $(ECO2_FLOW)/cone.tcl: $(ECO2_FLOW)/1_synth.v flow/eco_cone.py
 
 # the flavours of the detector and sector inputs' delay cells, chosen on 1.1's routed database and sign-off's
 # parasitics of it before the ECO runs, so that the sign-off goals can count them
+# The plan's session holds both corners, which reads the sector inputs' setup about 6.6 ps below sign-off's
+# session of one corner, so a floor of 3 ps keeps about 10 ps at sign-off.
 export ECO_PORT_HOLD_TARGET ?= 10
-export ECO_PORT_SETUP_FLOOR ?= 10
+export ECO_PORT_SETUP_FLOOR ?= 3
 ECO2_SIGNOFF_11 ?= $(ECO1_SIGNOFF_OUT)
 
 eco2-plan: $(ECO2_FLOW)/ports.tcl

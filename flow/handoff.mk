@@ -3,11 +3,11 @@
 # driver would be counted into every arc, and each in a session of its own with one corner loaded. They
 # are timed on sign-off's parasitics, which the hand-off also carries, so that a top times the block as
 # sign-off did.
-# The released layout is ECO 1's.
+# The released layout is ECO 2's.
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(ECO1_FLOW)/eco1.odb
-HANDOFF_GDS ?= $(ECO1_FLOW)/final.gds
-HANDOFF_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
+HANDOFF_DB ?= $(ECO2_FLOW)/eco2.odb
+HANDOFF_GDS ?= $(ECO2_FLOW)/final.gds
+HANDOFF_SIGNOFF ?= $(ECO2_SIGNOFF_OUT)
 HANDOFF_SPEF_SS ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
 HANDOFF_SPEF_TT ?= $(HANDOFF_SIGNOFF)/parasitics/TT.spef
 HANDOFF_SPEF_FF ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef

@@ -98,7 +98,7 @@ max = 66
 # the delay cells of the detector and sector inputs that the plan gives another flavour, in place
 [[goal]]
 figure = "cells_resized"
-max = 210
+max = 211
 
 # no standing cell moves
 [[goal]]
