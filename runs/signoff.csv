@@ -35,3 +35,21 @@ dugong_tae_eco1,setup_slack_ns,0.00674
 dugong_tae_eco1,synth_cells,46291
 dugong_tae_eco1,timed_endpoints,31355
 dugong_tae_eco1,wire_length_um,324525
+dugong_tae_eco2,bench_bits_per_cycle,2
+dugong_tae_eco2,bench_busy_end_ns,9534.78
+dugong_tae_eco2,bench_busy_start_ns,8184.45
+dugong_tae_eco2,bench_idle_end_ns,15903.5
+dugong_tae_eco2,bench_idle_start_ns,14021.5
+dugong_tae_eco2,cell_area_um2,7700.37
+dugong_tae_eco2,core_area_um2,19707.5
+dugong_tae_eco2,die_area_um2,20965.3
+dugong_tae_eco2,excepted_endpoints,358
+dugong_tae_eco2,exceptions,12
+dugong_tae_eco2,hold_slack_ns,0.00626
+dugong_tae_eco2,max_delays_ns,0.941
+dugong_tae_eco2,period_ns,0.941
+dugong_tae_eco2,power_mw,98.1586
+dugong_tae_eco2,setup_slack_ns,0.008135
+dugong_tae_eco2,synth_cells,46011
+dugong_tae_eco2,timed_endpoints,31357
+dugong_tae_eco2,wire_length_um,325165
