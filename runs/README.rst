@@ -31,6 +31,8 @@ ECO 1                  3d0cd79   ECO, detailed route     +5.5       0          +
 ECO 1 sign-off         8974fbf   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
 release 1.1, 1.0 part  8e13ec3   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
 release 1.1, ECO 1     8e13ec3   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
+ECO 2                  94bdef2   ECO, detailed route     +0.9       0          +12.4     n/a       0      52,481  57.7% util
+ECO 2 sign-off         94bdef2   whole sign-off, PASS    +8.1       0          +6.3      n/a       0      52,481  57.7% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -54,8 +56,11 @@ record                             decided
 ``signoff_pass.rst``               the routed block signed off, with the block checks
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
-``release.rst``                    releases 1.1 and 1.0: make signoff and signoff --release in a clean clone
+``release.rst``                    releases 1.2, 1.1 and 1.0: make signoff and signoff --release in a
+                                   clean clone
 ``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
+``eco2.rst``                       ECO 2: the gradient array takes each step once, and the port delay
+                                   cells change flavour, on 1.1's routed database
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -63,4 +68,7 @@ The closure runs 1 and 2 ran with settings that were changed before commit 91a10
 own. Runs 5 to 7 changed the port hold chains in the work tree and were not kept (``closure.rst``).
 ``layout.png`` is the routed layout of commit e42ebd1, and ``eco1.png`` the cells around ECO 1 with its
 new cells highlighted. The ECO 1 row's figures are the flow's own, on its extraction of the ECO's layout;
-the ECO routes only the touched nets, so it has no global-route overflow of its own.
+the ECO routes only the touched nets, so it has no global-route overflow of its own. The ECO 2 row is
+the same, from a session that holds both corners, which reads setup at SS about 7 ps below sign-off's
+session of one corner; its sign-off ran in the work tree of commit 94bdef2 and wrote the records of commit
+3f7c800, and ``eco2.png`` shows the cells around ECO 2 with its new cells highlighted.
