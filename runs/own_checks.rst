@@ -66,6 +66,37 @@ dominates the idle window and grows at a hot fast corner, so the share there is 
 The macros are left out as the check requires, although their idle leakage (1.16 mW) is about that of
 all standard cells.
 
+Regional clocks
+---------------
+
+Release 1.2 adds ``region_clocks``. A probe module binds to each regional gate's output and to the terms of
+its enable, and a monitor beside the bench judges every clk_ch cycle of the workload, held, freeze, lead
+and grad runs: the gate must pass the edge when the specification's rule for its enable held two cycles
+earlier (the wrapper's enable register and the gate's latch), and stop it otherwise. Each rule is the
+reset of its region or the window (sec_gate or the tail); the statistics add the extractor's last edge, an
+event in their pipeline and a command; the gradient array adds the update and, from 1.2, a sector end with
+the update's region open; the update adds its shadow set, the strobe or load and a coefficient command.
+The RTL runs with the project's cell models, a netlist with the kit's. ``make eco2-checks`` runs it on the
+1.2 RTL, its synthesis and the ECO's routed netlist.
+
+In the work tree of commit 94bdef2 (``make eco2-checks``) it passed on all three designs with the same
+counts, each run judged from its ninth clk_ch edge, where the rules' terms are first known:
+
+.. code-block:: text
+
+   region_clocks: workload from clk_ch edge 9, edges checked (open) align 49605 (5766), surv 49605 (5766), extract 49605 (5766), stats 49605 (11915), grad 49605 (5766), update 49605 (6597)
+   region_clocks: held from clk_ch edge 9, edges checked (open) align 76823 (1088), surv 76823 (1088), extract 76823 (1088), stats 76823 (13445), grad 76823 (1088), update 76823 (1331)
+   region_clocks: freeze from clk_ch edge 9, edges checked (open) align 39454 (685), surv 39454 (685), extract 39454 (685), stats 39454 (6831), grad 39454 (685), update 39454 (863)
+   region_clocks: lead from clk_ch edge 9, edges checked (open) align 119594 (2841), surv 119594 (2841), extract 119594 (2841), stats 119594 (21285), grad 119594 (2841), update 119594 (74847)
+   region_clocks: grad from clk_ch edge 9, edges checked (open) align 41579 (681), surv 41579 (681), extract 41579 (681), stats 41579 (6833), grad 41579 (697), update 41579 (2713)
+   region_clocks: passed, 5 runs on release 1.2, edges checked (open) align 327055 (11061), surv 327055 (11061), extract 327055 (11061), stats 327055 (60309), grad 327055 (11077), update 327055 (86351)
+
+The grad run opens the gradient array 16 edges more than the alignment (697 against 681): those are the
+edges of an update or a waiting sector end with the window closed.
+
+Sign-off's gatesim runs the bench's own runs on the netlists but cannot carry the probes, which reach
+inside the design under test, so the check is not part of sign-off.
+
 Failure demonstrations
 ----------------------
 
@@ -90,7 +121,13 @@ utilization    die 20% wider and taller                         ``utilization: F
 clock_tree     four buffers ahead of the statistics gate        ``clock_tree: trunk skew 106.7 ps over 30 ps``
 idle_power     idle and busy windows swapped                    ``idle_power: FAILED, standard cells idle
                                                                 27.127 mW, full load 1.200 mW, 2260.6 %``
+region_clocks  1.2 RTL with the statistics gate's test enable   ``region_clocks: FAILED in workload at 63.518
+               tied to 1                                        ns, the stats clock passed the edge with its
+                                                                rule false at clk_ch edge 68``
 =============  ===============================================  =================================================
+
+The region_clocks row was added with release 1.2 and ran in this session's work tree (``make
+demo-region_clocks``, commit 94bdef2).
 
 Commands
 --------
