@@ -108,3 +108,42 @@ slack of each interface at every corner:
    equalizer and strobe inputs  setup      8.2     8.2  +0.0  50   144.8   144.9  -0.1  50   209.4   210.6  -1.2  50
    bus outputs                  setup   1236.7  1237.2  -0.5  34  1455.6  1455.8  -0.1  34  1578.7  1578.9  -0.2  34
 
+
+Release 1.2
+-----------
+
+The hand-off carries ECO 2's layout (``build/eco2/flow/eco2.odb``) and the parasitics of its whole sign-off,
+and its timing views cover both modes: ``dugong_tae_func_{ss,tt,ff}.lib`` with clk_ch and hclk, and
+``dugong_tae_shift_{ss,tt,ff}.lib`` with scan_clk, each written in a laypnr session of its own with one
+corner loaded. ``make handoff`` and ``make handoff-check`` ran on the layout of commit 94bdef2 at THREADS
+= 4 (3 minutes) and passed, every view reading back as built. The check compares the port slacks of a
+small top around each view with sign-off's worst slack of each interface in both modes, and also requires
+each view's minimum period to fall from SS to TT to FF, which a view written with several corners loaded
+breaks. Excerpt:
+
+.. code-block:: text
+
+   minimum period of clk_ch in func: SS 913.3, TT 675.5, FF 596.5 ps
+   minimum period of scan_clk in shift: SS 1423.9, TT 1036.1, FF 868.5 ps
+   parasitics and shift constraints at FF: 0 messages
+
+   Port slacks in ps in func, a top of each func view against sign-off's table of each end's worst path
+   interface                    check  SS                       TT                       FF
+                                          view sign-off apart ports    view sign-off apart ports    view sign-off apart ports
+   detector inputs              setup    149.3   149.6  -0.2  39   203.0   203.2  -0.2  39   232.3   232.5  -0.2  39
+   detector inputs              hold      39.0    38.7  +0.2  39    22.2    22.1  +0.1  39    12.7    12.6  +0.1  39
+   equalizer and strobe inputs  setup      8.2     8.1  +0.1  50   144.8   145.0  -0.2  50   209.4   210.6  -1.2  50
+
+   Port slacks in ps in shift, a top of each shift view against sign-off's table of each end's worst path
+   detector inputs              hold      33.1    33.0  +0.1  39    18.2    18.1  +0.1  39    10.2    10.1  +0.1  39
+   equalizer and strobe inputs  hold      15.5    15.3  +0.2  50    15.2    15.1  +0.1  50     6.4     6.3  +0.1  50
+   scan inputs                  hold     161.5   158.8  +2.7  16    92.6    90.3  +2.3  16    52.8    51.5  +1.3  16
+   view and sign-off: worst slack, then their difference; allowed 3.0 ps
+
+   every view reads back as built
+
+Every interface lies within 2.7 ps of sign-off in both modes (the scan inputs' hold at SS the farthest). The
+shift views have no arcs for scan_en and test_mode, which the mode holds high. As in 1.1, a port whose path
+is not the worst at its end is left out of the comparison; 50 such ports in func and 47 in shift read lower
+in the view than in sign-off's row for the port, by up to 44.4 ps (hready setup at SS), which is
+pessimistic for the chip level.
