@@ -1,14 +1,16 @@
 Integration notes
 =================
 
-Dugong-TAE is delivered as a hardened block, ``dugong_tae``, with its views built by ``make handoff``
-from the routed database of release 1.1, which is release 1.0's layout with ECO 1. The engine's function,
-ports and registers are specified in the plan and the interface document. This note gives what the chip
-level needs to place, connect, power and time it. The figures come from the layout built from commit
-e42ebd1 and its whole sign-off (run record ``runs/closure.rst``). ECO 1 changed 26 cells inside the
-statistics and control groups and no port, pin, clock tree or standing cell, and its whole sign-off gives
-the same port slacks, arrivals and power to within 0.1 ps and 0.01 mW (``runs/eco1.rst``). Figures marked
-(est.) rest on the kit's typical-only SRAM views or on the specification's power per macro.
+Dugong-TAE is delivered as a hardened block, ``dugong_tae``, with its views built by ``make handoff`` from
+the routed database of release 1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's
+function, ports and registers are specified in the plan and the interface document. This note gives what the
+chip level needs to place, connect, power and time it. The figures come from the layout built from commit
+e42ebd1 and its whole sign-off (run record ``runs/closure.rst``). ECO 1 and ECO 2 changed cells inside the
+statistics, gradient and control groups and no port, pin or standing cell's place; ECO 2 added one register
+to a leaf of the control group's clock tree and changed the flavour of the port paths' delay cells in place,
+which moves the input windows below (``runs/eco2.rst``). The clock arrivals and power of 1.2's whole sign-
+off and region report lie within 1 ps and 0.1 mW of those given here. Figures marked (est.) rest on the
+kit's typical-only SRAM views or on the specification's power per macro.
 
 Views
 -----
@@ -37,6 +39,32 @@ clock arrival (``-reference_pin``) in place of the sign-off helper that the proj
 call, so it loads with the hand-off netlist and the kit's Liberty alone. ``make handoff-check`` reads
 every view back. Its port slacks from the Liberty views lie within 1.2 ps of sign-off's for each
 interface at SS, TT and FF.
+
+Port windows
+------------
+
+Release 1.2's worst slack of each input, from the path classes on the parasitics of ECO 2's whole
+sign-off (``runs/eco2.rst``), in ps. Setup is at SS in the functional mode and hold at FF in both modes,
+against the budgets of the constraints with the uncertainty of the limits.
+
+============  =========  =========  =========  ===============================================
+input         setup SS   hold FF    hold FF    note
+                         func       shift
+============  =========  =========  =========  ===============================================
+det_valid     +156.6     +12.8      +10.3      1.1: setup +37.7, hold +35.5
+det_dec       +152.4     +16.1      +13.6      1.1: setup +11.9, hold +42.8
+det_surv      +149.7     +12.7      +10.2      1.1: setup +6.8, hold +35.5
+det_best      +151.2     +12.7      +10.2      1.1: setup +11.0, hold +34.5
+eq_raw0       +10.0      +159.9     +6.5       unchanged
+eq_raw1       +8.4       +161.3     +7.8       unchanged
+eq_y          +10.4      +161.8     +8.4       unchanged
+sec_gate      +9.9       +159.8     +6.4       1.1: setup +25.5, shift hold +2.4
+sec_strobe    +14.1      +160.8     +7.4       1.1: setup +24.7, shift hold +4.9
+============  =========  =========  =========  ===============================================
+
+Every input keeps at least +6 ps of hold at FF in both modes, the margin that the block keeps for flat
+timing at the chip level. The outputs keep release 1.1's windows: det_tgt +35.8 ps of setup and eq_coef
++281 ps at SS.
 
 Placement and routing
 ---------------------
