@@ -63,7 +63,7 @@ sec_strobe    +14.1      +160.8     +7.4       1.1: setup +24.7, shift hold +4.9
 ============  =========  =========  =========  ===============================================
 
 Every input keeps at least +6 ps of hold at FF in both modes, the margin that the block keeps for flat
-timing at the chip level. The outputs keep release 1.1's windows: det_tgt +35.8 ps of setup and eq_coef
+timing at the chip level; sign-off reads sec_gate's shift hold as +6.26 ps and eq_raw1's setup as +8.14 ps. The outputs keep release 1.1's windows: det_tgt +35.8 ps of setup and eq_coef
 +281 ps at SS.
 
 Placement and routing

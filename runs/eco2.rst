@@ -20,19 +20,24 @@ sector's update, and a strobe loads them. The run checks the coefficients loaded
 COEF_READ, grad_overrun and the mismatch and update counts against the model. It adapts the target only
 (CTRL 0x2), since the model refuses the equalizer history of this case (row G8 of the design review).
 
-On the 1.1 RTL with the 1.2 bench (``signoff run --only design,bench`` on a scratch configuration naming
-1.1's sources), the grad run failed and the other eleven passed::
+On the 1.1 RTL with the 1.2 bench (ECO 1's patched sources with ECO 2's patches but its RTL patch, and
+``signoff run --only design,bench`` on a scratch configuration naming them, in the work tree of commit
+94901f4), the grad run failed and the other eleven passed::
 
-    BENCH FAIL: 5 errors, 0 of them port rules, after: ERROR 7582.013 ns: COEF_READ 20 with the regions
-    closed reads applied 78 shadow 86, expected applied 78 shadow 80
+    FAIL  bench        16 of 17 items passed, 79 s
+            fail run/test=grad: BENCH FAIL: 5 errors, 0 of them port rules, after: ERROR 7582.013 ns:
+            COEF_READ 20 with the regions closed reads applied 78 shadow 86, expected applied 78 shadow 80
+
+The run's log gives the five errors: COEF_READ 20 to 23 read shadows 86, 48, 19 and 58 where the model
+gives 80, 52, 25 and 55, and the strobe then loads 86 for 80 onto det_tgt's g1 coefficient.
 
 =====  =======================================================  ==========================================
 case   what 1.1 does                                            seen in the grad run on 1.1
 =====  =======================================================  ==========================================
 (a)    ``overrun <= ev_insec & upd_busy`` reads the held step   grad_overrun is sticky, so a second rise
        at every update edge after the close                     does not show at the port
-(b)    ``en_q`` lags ``upd_busy`` by one edge, so the held      the target shadows differ from the model
-       step is taken after the update, into the next sums       (COEF_READ 20 to 23, shadow 86 for 80)
+(b)    ``en_q`` lags ``upd_busy`` by one edge, so the held      the four target shadows differ from the
+       step is taken after the update, into the next sums       model, and the strobe loads them
 (c)    the held step is taken again at the next window's        as (b), since both reach the same sums
        first edge
 =====  =======================================================  ==========================================
