@@ -22,7 +22,7 @@ COEF_READ, grad_overrun and the mismatch and update counts against the model. It
 
 On the 1.1 RTL with the 1.2 bench (ECO 1's patched sources with ECO 2's patches but its RTL patch, and
 ``signoff run --only design,bench`` on a scratch configuration naming them, in the work tree of commit
-94901f4), the grad run failed and the other eleven passed::
+4001177), the grad run failed and the other eleven passed::
 
     FAIL  bench        16 of 17 items passed, 79 s
             fail run/test=grad: BENCH FAIL: 5 errors, 0 of them port rules, after: ERROR 7582.013 ns:
