@@ -33,6 +33,9 @@ release 1.1, 1.0 part  8e13ec3   whole sign-off, PASS    +6.7       0          +
 release 1.1, ECO 1     8e13ec3   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
 ECO 2                  94bdef2   ECO, detailed route     +0.9       0          +12.4     n/a       0      52,481  57.7% util
 ECO 2 sign-off         94bdef2   whole sign-off, PASS    +8.1       0          +6.3      n/a       0      52,481  57.7% util
+release 1.2, 1.0 part  858ed66   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
+release 1.2, ECO 1     858ed66   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
+release 1.2, ECO 2     858ed66   whole sign-off, PASS    +8.1       0          +6.3      n/a       0      52,481  57.7% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock

@@ -1,6 +1,106 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+The release runs were made on commit 858ed66, in a fresh clone with an empty build folder and THREADS = 8,
+and the commits after it change the run records, documents and tools notes only. ``make signoff`` rebuilt
+1.0's layout from synthesis and signed it off with its block checks, then ECO 1 on 1.0's routed database
+with its sign-off, block checks, region report and path classes, then ECO 2 on 1.1's routed database with
+its sign-off, block checks, regional clocks on the RTL and both netlists, region report and path classes
+(92.5 minutes in all, exit 0). ``signoff run --release`` then ran on the three configurations, one after
+the other, on the layouts that ``make signoff`` had built.
+
+make signoff, 1.2
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 385 s
+   PASS  rtl          7 of 7 items passed, 1594 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   eco: 16 cells added from the cones, 6 removed
+   eco: 46 nets routed anew
+   PASS  frozen       7 of 7 items passed, 423 s
+   PASS  rtl          7 of 7 items passed, 1439 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   eco: 69 cells added from the cones, 20 removed
+   eco: 1 delay cells
+   eco: 150 nets routed anew
+   eco: 211 cells change flavour
+   PASS  slack        36 of 36 items passed, 349 s
+   PASS  frozen       7 of 7 items passed, 372 s
+   PASS  mutants      2 of 2 items passed, 386 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   PASS  gatesim      24 of 24 items passed, 1142 s
+   PASS  rtl          7 of 7 items passed, 1414 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   gating_share: passed, 95.7 % of 7211 clk_ch flops behind the regional gates (limit 90 %)
+   vt_mix: passed, SLVT 13.7 % of 52481 placed cells (limit 28 %)
+   clock_tree: passed, insertion/skew in ps: trunk 127/25, enables 126/25, u_detport 127/1, control 271/4, hclk 106/1, u_align 259/6, u_surv 267/17, u_extract 270/6, u_stats 297/20, u_grad 260/10, u_update 271/4
+   idle_power: passed, standard cells idle 1.656 mW, full load 30.646 mW, 5.4 % (limit 18 %)
+   region_clocks: passed, 5 runs on release 1.2, edges checked (open) align 327055 (11061), surv 327055 (11061), extract 327055 (11061), stats 327055 (60309), grad 327055 (11077), update 327055 (86351)
+   every internal path holds at least +6 ps
+
+The block checks of 1.0's and 1.1's layouts passed with release 1.1's lines, and those of 1.2's with the
+lines of ``runs/eco2.rst``; reset_x, scan_shift and utilization passed on all three, and the regional
+clocks passed on 1.2's RTL, synthesis and routed netlist. The three record checks found every figure of
+``runs/signoff.csv`` again. ECO 2's DEF is the same file as that of the work tree's run, and its 106
+sign-off figures equal those of ``runs/eco2.rst`` apart from the RTL simulation's run time.
+
+signoff --release, 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each configuration ran the whole sign-off again on the layout that ``make signoff`` had built, held to the
+release bars, with nothing on a pending list: 1.0's in 28 minutes, 1.1's in 27 and 1.2's in 35 (beside the
+CI run below).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 427 s
+   PASS  rtl          7 of 7 items passed, 1666 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  frozen       7 of 7 items passed, 456 s
+   PASS  gatesim      24 of 24 items passed, 1326 s
+   PASS  rtl          7 of 7 items passed, 1582 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  bench        17 of 17 items passed, 159 s
+   PASS  coverage     3 of 3 items passed, 347 s
+   PASS  frozen       7 of 7 items passed, 411 s
+   PASS  slack        36 of 36 items passed, 435 s
+   PASS  mutants      2 of 2 items passed, 512 s
+   PASS  drc          3 of 3 items passed, 1782 s
+   PASS  gatesim      24 of 24 items passed, 1880 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Continuous integration, 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran with an empty HOME on a fresh clone of commit 94bdef2, whose test command is that of
+858ed66, and passed in 11.0 minutes on an idle machine. It passed again on a fresh clone of commit 4dbdcc9,
+whose code is that of the release commit (the commits between change run records and documents only), in
+22.5 minutes, beside 1.2's release sign-off on the same cores. The run comprises the model tests of all
+three releases, sign-off's lock, design, bench, coverage and mutant checks for 1.0's sources and for 1.2's
+patched copy, the flow to global placement with its checks, the equivalence proof and ``signoff run
+--early``.
+
 Release 1.1
 -----------
 
