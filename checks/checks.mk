@@ -53,6 +53,10 @@ REGION_CLOCKS_DESIGN ?= $(REGION_CLOCKS_RTL)
 # are closed.
 REGION_CLOCKS_TESTS ?= workload held freeze lead grad
 
+# pins and outline against release 1.2's layout, which the 1.125 GHz grade keeps
+PINS_REFERENCE ?= build/eco2/flow/final.def
+PINS_DEF ?= $(PLACED_DEF)
+
 RESET_X_DIR = $(CHECKS_BUILD)/reset_x
 SCAN_DIR = $(CHECKS_BUILD)/scan_shift
 IDLE_POWER_DIR = $(CHECKS_BUILD)/idle_power
@@ -89,7 +93,7 @@ python3 checks/cell_models.py $(3)/netlist.v $(PLATFORM_DIR)/verilog/stdcell $(3
 	|| { echo "$(1): cannot run, no cell models"; exit 1; }
 endef
 
-.PHONY: checks reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power region_clocks check-demos
+.PHONY: checks reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power region_clocks pins check-demos
 
 checks: reset_x scan_shift gating_share vt_mix utilization clock_tree idle_power
 
@@ -113,6 +117,10 @@ gating_share:
 	@mkdir -p $(CHECKS_BUILD)
 	@CHECK_DESIGN=$(GATING_DESIGN) GATING_MIN=$(GATING_MIN) $(PNR_RUN) checks/gating_share.tcl \
 		> $(CHECKS_BUILD)/gating_share.log 2>&1; $(call verdict,gating_share,$(CHECKS_BUILD)/gating_share.log)
+
+pins:
+	@$(call need,pins,$(PINS_REFERENCE) $(PINS_DEF))
+	@python3 checks/pins.py $(PINS_REFERENCE) $(PINS_DEF)
 
 vt_mix:
 	@python3 checks/vt_mix.py $(VT_DEF) $(SLVT_MAX)
@@ -187,7 +195,7 @@ endif
 # each check on a bad input made from the design, which it must fail with the fault named last
 DEMO_BUILD ?= build/checks_demo
 DEMO_CASES = tests/cases/checks
-DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree clock_tree_control idle_power region_clocks
+DEMOS = reset_x scan_shift gating_share vt_mix utilization clock_tree clock_tree_control idle_power region_clocks pins
 
 define demo
 $(MAKE) --no-print-directory $(1) CHECKS_BUILD=$(DEMO_BUILD)/$(1) $(2) > $(DEMO_BUILD)/$(1).log 2>&1; \
@@ -236,6 +244,12 @@ demo-utilization:
 	@mkdir -p $(DEMO_BUILD)/utilization
 	@python3 $(DEMO_CASES)/utilization/grow_die.py $(UTILIZATION_DEF) 1.2 $(DEMO_BUILD)/utilization/grown.def
 	@$(call demo,utilization,UTILIZATION_DEF=$(DEMO_BUILD)/utilization/grown.def,utilization: FAILED)
+
+# one equalizer pin moved up by two tracks
+demo-pins:
+	@mkdir -p $(DEMO_BUILD)/pins
+	@python3 $(DEMO_CASES)/pins/move_pin.py $(PINS_DEF) 'eq_raw0[3]' 0.864 $(DEMO_BUILD)/pins/moved.def
+	@$(call demo,pins,PINS_DEF=$(DEMO_BUILD)/pins/moved.def,eq_raw0\[3\] on M6)
 
 # four buffers in front of one regional gate
 demo-clock_tree:
