@@ -50,7 +50,14 @@ foreach macro $::env(MACRO_MASTERS) {
 
 say "$mode mode, worst $check slack of each path class at $corner"
 say "layout       $::env(PATHS_DB)"
-say "parasitics   $::env(PATHS_SPEF) (read before and after the constraints)"
+# a layout before routing has no extraction: its wires are estimated from placement, with ideal clocks
+# until its tree is built
+set estimate [expr {$::env(PATHS_SPEF) eq ""}]
+if {$estimate} {
+    say "parasitics   estimated from placement, clocks [expr {$::env(PATHS_TREE) ? "propagated" : "ideal"}]"
+} else {
+    say "parasitics   $::env(PATHS_SPEF) (read before and after the constraints)"
+}
 say "constraints  $::env(PATHS_SDC)"
 foreach library $libraries {
     say "liberty      $library"
@@ -58,18 +65,29 @@ foreach library $libraries {
 }
 
 read_db $::env(PATHS_DB)
-read_quietly parasitics read_spef $::env(PATHS_SPEF)
+proc parasitics {} {
+    if {$::estimate} {
+        estimate_parasitics -placement
+    } else {
+        read_quietly parasitics read_spef $::env(PATHS_SPEF)
+    }
+}
+if {$estimate} {
+    source $platform/setRC.tcl
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+parasitics
 
 # recovery, removal and clock-gating checks, as in sign-off
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-set ::clock_tree_built 1
+set ::clock_tree_built $::env(PATHS_TREE)
 read_quietly constraints source $::env(PATHS_SDC)
 
 # once the constraints have asked for an arrival, the timer keeps each net's reduced model, which later
 # changes do not reach, so the parasitics are read again, as sign-off does
-read_quietly parasitics read_spef $::env(PATHS_SPEF)
+parasitics
 
 # nets that the parasitics miss show only once something is timed
 read_quietly parasitics report_worst_slack -max
