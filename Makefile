@@ -164,6 +164,7 @@ clean-flow:
 
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/grade_1125.mk
 include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk

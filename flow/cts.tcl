@@ -132,6 +132,57 @@ add_buffer detport_root $::env(CTS_DETPORT_CELL) [expr {$entry_x + 3.0}] [expr {
 assign_ndr -ndr clock_trunk -net clk_detport
 move_pins $detport_pins $entry clk_detport
 
+# The capture registers of the inputs named in CTS_PORT_LEAF_PORTS get a leaf of their own, taken from
+# their region's gate or the control tap ahead of any padding. Those inputs count from the pin in shift,
+# where a late capture clock asks for a long hold chain that the functional setup has to pay for.
+set port_leaves {}
+set port_leaf_registers [dict create]
+if {[info exists ::env(CTS_PORT_LEAF_PORTS)]} {
+    # registers that each input reaches within CTS_PORT_LEAF_DEPTH cells
+    set captures [dict create]
+    foreach port [get_ports $::env(CTS_PORT_LEAF_PORTS) -filter "direction == input"] {
+        set nets [list [get_nets -of_objects $port]]
+        for {set depth 0} {$depth <= $::env(CTS_PORT_LEAF_DEPTH) && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [loads $net] {
+                    set cell [get_cells -of_objects $load]
+                    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+                    if {$clock_pin ne ""} {
+                        dict set captures [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
+                    } else {
+                        lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+
+    # each leaf drives up to CTS_PORT_LEAF_FANOUT registers, neighbours by height, with no tree below it
+    dict for {net pins} $captures {
+        set driver [get_full_name [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        set pins [lsort -real -index 1 [lmap pin [get_pins [dict keys $pins]] {
+            list $pin [lindex [centre [inst_of $pin]] 1]
+        }]]
+        for {set first 0} {$first < [llength $pins]} {incr first $::env(CTS_PORT_LEAF_FANOUT)} {
+            set group [lmap item [lrange $pins $first [expr {$first + $::env(CTS_PORT_LEAF_FANOUT) - 1}]] {lindex $item 0}]
+            set name port_leaf_[expr {[llength $port_leaves] / 2}]
+            set x 0.0
+            foreach pin $group {
+                set x [expr {$x + [lindex [centre [inst_of $pin]] 0]}]
+            }
+            add_buffer $name $::env(CTS_PORT_LEAF_CELL) [expr {$x / [llength $group]}] [mean_y $group] $net clk_$name
+            move_pins $group $net clk_$name
+            foreach pin $group {
+                dict set port_leaf_registers [get_full_name $pin] 1
+            }
+            lappend port_leaves $name $driver
+            puts "port leaf $name: [llength $group] capture registers from $driver"
+        }
+    }
+}
+
 # bus clock: its multiplexer goes south beside the bus registers, and the scan clock follows it
 # down the centre line through a chain of buffers
 set bus_net [get_full_name [get_nets -of_objects [get_pins u_ckmux_h.u_mux/Y]]]
@@ -236,8 +287,16 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
+# a group's registers, those on a port leaf aside
+proc off_leaves {pins} {
+    lmap pin $pins {
+        if {[dict exists $::port_leaf_registers [get_full_name $pin]]} continue
+        set pin
+    }
+}
+
 proc region_sinks {region} {
-    get_pins -quiet u_$region.*/CLK
+    off_leaves [get_pins -quiet u_$region.*/CLK]
 }
 
 # pad a tree behind its root driver with buffers until it comes within half a buffer of the aim
@@ -266,8 +325,18 @@ foreach region $regions {
     puts [format "region %-8s %6.1f ps, %d pad buffers" $region $arrival($region) $count]
 }
 set regions_mean [expr {[tcl::mathop::+ {*}[lmap region $regions {mean_arrival [region_sinks $region]}]] / [llength $regions]}]
-set count [pad tap_control/Y $control_pins $regions_mean clk_control]
+set count [pad tap_control/Y [off_leaves $control_pins] $regions_mean clk_control]
 puts [format "control padded to %.1f ps with %d buffers" $regions_mean $count]
+
+# the port leaves back on their driver's own net, ahead of the pads
+foreach {name driver} $port_leaves {
+    set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+    set input [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    if {$input ne $net} {
+        disconnect_pin $input $name/A
+        connect_pin $net $name/A
+    }
+}
 
 # In shift mode the bus registers take the scan clock through its feed, which is padded until they
 # come with the channel registers, since the crossings between them keep their hold check there. Their

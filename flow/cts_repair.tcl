@@ -39,7 +39,15 @@ set chained 0
 set ports [lmap port [get_ports $::env(SHIFT_HOLD_PORTS) -filter "direction == input"] {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0]
     if {$driver eq ""} continue
-    replace_cell [get_cells -of_objects $driver] $::env(SHIFT_HOLD_CELL)
+    if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        replace_cell [get_cells -of_objects $driver] $::env(SHIFT_HOLD_CELL)
+    } else {
+        # repair may have left an inverter pair at the port, which must keep its function, so the chain
+        # starts with a buffer of its own
+        lassign [centre [inst_of $driver]] x y
+        insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $::env(SHIFT_HOLD_CELL) \
+            -location [list $x $y] -buffer_name shift_hold -net_name shift_hold
+    }
     set port
 }]
 set chain_ports $ports

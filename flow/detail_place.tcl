@@ -9,6 +9,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -case_ports
 
+if {[info exists ::env(SPARE_CELLS)]} {
+    source flow/spares.tcl
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -25,12 +25,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core for the target utilization, die 1.5 times as tall as wide
+# core for the target utilization, die 1.5 times as tall as wide, unless another grade's outline is given
 set margin $::env(CORE_MARGIN)
 set ratio $::env(ASPECT_RATIO)
-set core_target [expr {($cell_area + $scan_growth + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set die_width [expr {(2 * $margin * ($ratio + 1) + sqrt(pow(2 * $margin * ($ratio + 1), 2) - 4 * $ratio * (4 * $margin * $margin - $core_target))) / (2 * $ratio)}]
-set die_height [expr {$ratio * $die_width}]
+if {[info exists ::env(DIE_SIZE)]} {
+    lassign $::env(DIE_SIZE) die_width die_height
+} else {
+    set core_target [expr {($cell_area + $scan_growth + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+    set die_width [expr {(2 * $margin * ($ratio + 1) + sqrt(pow(2 * $margin * ($ratio + 1), 2) - 4 * $ratio * (4 * $margin * $margin - $core_target))) / (2 * $ratio)}]
+    set die_height [expr {$ratio * $die_width}]
+}
 
 # core edges on 0.432 um in x and 2.16 um in y, so that macros placed on that grid sit on sites, rows and M4/M5 tracks
 set core_width [expr {round(($die_width - 2 * $margin) / 0.432) * 0.432}]
