@@ -472,3 +472,72 @@ det_valid. The regions take the decisions up to F + A + 128, as the interface st
        for the step at the extractor's output at the close (an overrun while the update runs) and for the steps
        behind it (taken once when the next window opens).
      - grad (ECO 2), against the model
+
+Review of the 1.125 GHz grade
+-----------------------------
+
+The grade's plan (specification, 1.125 GHz grade) was worked through at 889 ps from the requirements, the
+plan, the grade's limits and constraints, 1.2's path classes on its routed layout and the grade's path classes
+after the tree. The review covered every interface across the boundary at SS and FF, the clock plan, hold at FF
+with a minimum input delay of 0 in both modes, the crossings, the spare cells and scan. It used the flow's own
+estimates and extraction, not sign-off's, and did not cover TT, power, IR drop, DRC, LVS, the SRAM paths at
+889 ps or the synchronizers' MTBF. It found the detector input at fault and the first form of the capture
+leaves, which took the sector registers straight off the control tap and hung all leaves on the gate after its
+padding. The grade's layout carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - det_surv[31] into u_detport.surv_q[31] on the routed layout: 578 ps outside, the HB2 port buffer and four
+       delay cells bring the data to 971.9 ps against a required 967.7 ps, -4.1 ps, with 10 det_surv ends
+       failing. The stage that changed the flavour of these delay cells in 1.2 belongs to ECO 2, which the
+       grade's flow does not run.
+     - serious
+     - The grade's closing ECO plans the detector inputs' delay cells on sign-off's parasitics as ECO 2 did,
+       each the fastest flavour that keeps 10 ps of hold at FF.
+     - grade sign-off (setup, func, SS); path classes
+   * - F2
+     - The sector capture leaf taken straight off the control tap put sec_gate_q and sec_strobe_q 98.6 ps ahead
+       of the mean arrival at SS and 53.3 ps at FF, against the 44.45 ps that sign-off allows registers on port
+       paths, and gave sec_gate no wider window (21.9 ps) than before.
+     - serious
+     - Every leaf hangs below a root buffer that stays behind its group's padding, so the capture registers
+       arrive a tree level ahead of their group.
+     - grade sign-off (clocks, port skew)
+   * - F3
+     - With the first leaves the alignment group spread over 115.6 ps at SS and the control group over
+       106.6 ps, against 80 ps within each group; a separate group for the 50 registers was not in the plan
+       and spread over 80.1 ps itself.
+     - moderate
+     - No group of their own: the capture registers stay in their gate's or the control group, a tree level
+       ahead of it.
+     - clock-tree check
+   * - F4
+     - The three leaves were moved onto the alignment gate's output after the region was padded, so the gate
+       took 70.8 ps from CLK to GCLK at SS against 16 to 25 ps for the others, and the alignment macros came to
+       347.3 ps, 2.7 ps under the 350 ps insertion limit.
+     - moderate
+     - The root joins the gate's output before the trees are built and padded, and the gate drives one pad or
+       root buffer.
+     - clock-tree check
+   * - F5
+     - The plan took the tree's slow-to-fast ratio as 1.36 and a capture picosecond at FF as worth 0.6 ps of
+       window. The tree as built has 1.6 to 1.8, and 1.2's capture registers sat within 8.9 ps of the mean, so
+       a capture picosecond is worth 0.05 to 0.4 ps and the leaves gain little.
+     - minor
+     - The plan's derivation uses the measured ratios and credits the window to the chain cell and the mean
+       arrival.
+     - this review
+   * - F6
+     - The detector branch came to 143 ps at SS against the 130 ps planned, so det_tgt[6] keeps +19.5 ps with
+       SLVT cells in place, and the wire allowance is about 20 ps, not 30.
+     - minor
+     - The plan states 20 ps; det_tgt is watched in the path classes.
+     - path classes (detector outputs)

@@ -499,3 +499,119 @@ utilization         55.9% placed, 57.8% routed  cells, taps and macros over the 
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the
 coverage bars (90% of lines and of branches) run in CI.
+
+1.125 GHz grade
+---------------
+
+The 1.125 GHz grade is release 1.2's function at a clk_ch period of 889 ps, for channels that run at
+2.25 Gb/s. It is implemented anew from the synthesis of the 1.2 sources (``build/eco2/src``), in 1.2's
+outline and with every pin on 1.2's place, layer and order, so that a chip can take either grade with one
+abstract. hclk, scan_clk, the uncertainties and every target of the block checks are those of 1.x. Its
+constraints are ``constraints/grade_1125/func.sdc``, which sets the period once and derives from it every
+budget that follows the period, and ``constraints/shift.sdc``; its settings are the 1.x settings with the
+changes of ``flow/grade_1125.mk``, by stage.
+
+Budgets at 889 ps
+~~~~~~~~~~~~~~~~~
+
+================================  ============  ============  ======================  =================
+interface                         input delay   output delay  counted from            left inside
+================================  ============  ============  ======================  =================
+detector (det_*)                  578 ps        578 ps        the clock at the port   283 ps
+equalizer and strobes (eq_*,      425 ps        375 ps        mean clock arrival      436 / 486 ps
+sec_*)
+AHB-Lite (h*)                     2.0 ns        2.0 ns        mean clock arrival      as 1.x
+every port in shift               3.0 ns        3.0 ns        the clock at the port   as 1.x
+================================  ============  ============  ======================  =================
+
+The detector budget is 65% of the period outside the block, 577.85 ps, written as 578 ps. Inside, the
+detector output has 889 - 578 - 28 = 283 ps for the early group's insertion, clock-to-output and port
+buffer, derated by 5%, against 303 ps in 1.x. The early branch as built takes about 143 ps at SS, the
+output flop's clock-to-output 61 ps and the port buffer 44 ps, which leaves about 20 ps of wire (50 ps
+in 1.x). The detector inputs have the same 283 ps from the pin to the early registers, less the delay
+cells that their hold at FF asks for, since their minimum delay is 0 at the pin in both modes.
+
+The equalizer and strobe budgets stay in picoseconds, since those signals are registered outside the
+block. An input has 889 - 425 - 28 = 436 ps from the mean clock arrival, 52 ps less than in 1.x, and
+about 413 ps once the capture flop's setup time is taken. In shift mode the same inputs count from the
+pin with a minimum delay of 0, so their path must be longer than the capture register's insertion at FF
+plus 10 ps of uncertainty. That hold chain costs the functional setup at SS: a BUFx4 SLVT stage takes
+1.98 times its FF delay at SS with the 5% derates on both sides (25.2 against 12.7 ps), while the tree
+takes about 1.6 times (1.2's mean arrival, 261.5 ps at SS against 163.0 ps at FF). In 1.2 the chain took
+192 ps at FF and 405 ps at SS, the window closed at +8.4 ps, and at 889 ps it is 44 ps short. No delay
+cell can give either side more, so the grade changes the chain, the tree and the capture clock:
+
+* the hold chains are of BUFx12f SLVT, whose slow-to-fast ratio (1.85 with the derates) is the lowest
+  of the kit's buffers and delay cells, in place of BUFx4 SLVT; over about 190 ps at FF that gives the
+  window about 25 ps;
+* the regional trees are built in clusters of 20 registers in place of 30, which cuts their leaf delay,
+  and so the mean arrival that the window counts from;
+* the 48 equalizer capture registers hang on three leaves of their own, each a BUFx12f driving 16
+  registers with no tree below it, under one root buffer on the alignment gate's output, and the two
+  sector capture registers on one leaf under a root on the control tap. The roots stay behind their
+  group's padding, so the registers arrive a tree level ahead of their group, within the 44 ps of the
+  mean that sign-off allows registers on port paths. A picosecond of capture insertion at FF saves 1.85
+  ps of chain at SS and costs the 1.6 ps that the capture clock comes earlier there, so the leaves
+  give the window only a few picoseconds; their main use is a short and even capture clock;
+* the leaves are found by query, as the registers that each eq_* and sec_* input reaches within three
+  cells.
+
+Each input's chain is then set between its setup at SS and its shift hold at FF: the flow builds it up to
+16 ps of hold while setup keeps 12 ps, and the closing ECO changes the flavour of its buffers on sign-off's
+parasitics. The equalizer outputs keep 889 - 375 - 28 = 486 ps for clock-to-output and path, with over
+200 ps to spare.
+
+Path classes at the start
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack at SS of each path class (``make path-classes``), for release 1.2's routed layout at
+941 ps on sign-off's parasitics, and for the grade's synthesis placed and clocked with 1.2's settings at
+889 ps (placement with ideal clocks, and after the tree and its repair, on estimated wires).
+
+==============================  ===============  ==============  ==============  ==============
+class                           1.2, routed      grade, placed   grade, tree,    grade, tree,
+                                941 ps           ideal clocks    1.2 settings    plan settings
+==============================  ===============  ==============  ==============  ==============
+detector inputs                 +149.7 (+6.8     n/a             +53.2           +43.3
+                                before ECO 2)
+detector outputs                +35.8            n/a             +17.9           +18.2
+equalizer and strobe inputs     +8.4             n/a             +15.4           +7.3
+the same, shift hold at FF      +6.4             n/a             -22.8           +5.7
+bus inputs                      +453.7           +1376.5         +18.2           +51.4
+within extract                  +32.0            +15.4           +29.1           +24.3
+within grad                     +27.7            -41.5           +20.3           +22.2
+within stats                    +76.1            +62.7           +93.5           +65.4
+within update                   +77.2            +49.3           +51.0           +76.3
+within control                  +171.4           +78.9           +72.9           +19.9
+between regions                 +49.1            +76.2           +56.7           +61.7
+out of macros                   +106.4           +44.2           +46.9           +36.3
+==============================  ===============  ==============  ==============  ==============
+
+The placed start has one negative class, the gradient array at -41.5 ps, and the estimate with ideal
+clocks and no repair is the pessimistic one: after the tree, repair at both corners takes every internal
+class above +19 ps with 1.2's own settings. With 1.2's clocking the equalizer and strobe inputs end 22.8 ps
+short of shift hold, since their chains stop where functional setup would fall below 12 ps.
+
+How each class closes
+~~~~~~~~~~~~~~~~~~~~~
+
+==============================  =====================================================================
+class                           closure
+==============================  =====================================================================
+gradient array, extractor,      timing repair after the tree and on the global routes, which sizes and
+between regions                 takes SLVT cells (13.7% in 1.2 against a limit of 28%); a scripted
+                                repair on the routed database with sign-off's parasitics takes the
+                                last misses
+equalizer and strobe inputs     clock arrival and place of the capture registers (leaves of their
+                                own), the chain cell and the cluster size above; each input's chain
+                                is then set between its setup at SS and its shift hold at FF
+detector inputs and outputs     clock arrival: the early detector-port branch of 1.x, with about 20 ps
+                                of wire left to the output path; the closing ECO gives the input
+                                delay cells the fastest flavour that keeps 10 ps of hold at FF, as
+                                ECO 2 did in 1.2
+bus inputs                      their shift hold chains follow the scan feed's padding to the channel
+                                mean; repair on the global routes keeps their setup
+==============================  =====================================================================
+
+No class needs an RTL change: every class is positive after the tree with the plan's settings, so no
+placed timing report shows one that implementation cannot close.
