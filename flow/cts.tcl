@@ -132,9 +132,11 @@ add_buffer detport_root $::env(CTS_DETPORT_CELL) [expr {$entry_x + 3.0}] [expr {
 assign_ndr -ndr clock_trunk -net clk_detport
 move_pins $detport_pins $entry clk_detport
 
-# The capture registers of the inputs named in CTS_PORT_LEAF_PORTS get a leaf of their own, taken from
-# their region's gate or the control tap ahead of any padding. Those inputs count from the pin in shift,
-# where a late capture clock asks for a long hold chain that the functional setup has to pay for.
+# The capture registers of the inputs named in CTS_PORT_LEAF_PORTS hang on leaves of their own, below one
+# root buffer on their region's gate or the control tap, a level above the trees that the tree builder
+# grows there. Those inputs count from the pin in shift, where a late capture clock asks for a long hold
+# chain that the functional setup has to pay for. The root stays behind any padding of its group, so the
+# registers keep within a tree level of the group's mean arrival.
 set port_leaves {}
 set port_leaf_registers [dict create]
 if {[info exists ::env(CTS_PORT_LEAF_PORTS)]} {
@@ -159,26 +161,31 @@ if {[info exists ::env(CTS_PORT_LEAF_PORTS)]} {
         }
     }
 
-    # each leaf drives up to CTS_PORT_LEAF_FANOUT registers, neighbours by height, with no tree below it
+    # one root for each group's registers, each leaf drives up to CTS_PORT_LEAF_FANOUT of them, neighbours
+    # by height, with no tree below it
     dict for {net pins} $captures {
-        set driver [get_full_name [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-        set pins [lsort -real -index 1 [lmap pin [get_pins [dict keys $pins]] {
-            list $pin [lindex [centre [inst_of $pin]] 1]
-        }]]
+        set pins [get_pins [dict keys $pins]]
+        set root port_root_[llength $port_leaves]
+        set x 0.0
+        foreach pin $pins {
+            set x [expr {$x + [lindex [centre [inst_of $pin]] 0]}]
+        }
+        add_buffer $root $::env(CTS_PORT_LEAF_CELL) [expr {$x / [llength $pins]}] [mean_y $pins] $net clk_$root
+        set pins [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [centre [inst_of $pin]] 1]}]]
         for {set first 0} {$first < [llength $pins]} {incr first $::env(CTS_PORT_LEAF_FANOUT)} {
             set group [lmap item [lrange $pins $first [expr {$first + $::env(CTS_PORT_LEAF_FANOUT) - 1}]] {lindex $item 0}]
-            set name port_leaf_[expr {[llength $port_leaves] / 2}]
+            set name port_leaf_[llength $port_leaves]
             set x 0.0
             foreach pin $group {
                 set x [expr {$x + [lindex [centre [inst_of $pin]] 0]}]
             }
-            add_buffer $name $::env(CTS_PORT_LEAF_CELL) [expr {$x / [llength $group]}] [mean_y $group] $net clk_$name
+            add_buffer $name $::env(CTS_PORT_LEAF_CELL) [expr {$x / [llength $group]}] [mean_y $group] clk_$root clk_$name
             move_pins $group $net clk_$name
             foreach pin $group {
                 dict set port_leaf_registers [get_full_name $pin] 1
             }
-            lappend port_leaves $name $driver
-            puts "port leaf $name: [llength $group] capture registers from $driver"
+            lappend port_leaves $name
+            puts "port leaf $name: [llength $group] capture registers below $root on $net"
         }
     }
 }
@@ -327,16 +334,6 @@ foreach region $regions {
 set regions_mean [expr {[tcl::mathop::+ {*}[lmap region $regions {mean_arrival [region_sinks $region]}]] / [llength $regions]}]
 set count [pad tap_control/Y [off_leaves $control_pins] $regions_mean clk_control]
 puts [format "control padded to %.1f ps with %d buffers" $regions_mean $count]
-
-# the port leaves back on their driver's own net, ahead of the pads
-foreach {name driver} $port_leaves {
-    set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
-    set input [get_full_name [get_nets -of_objects [get_pins $name/A]]]
-    if {$input ne $net} {
-        disconnect_pin $input $name/A
-        connect_pin $net $name/A
-    }
-}
 
 # In shift mode the bus registers take the scan clock through its feed, which is padded until they
 # come with the channel registers, since the crossings between them keep their hold check there. Their
