@@ -53,7 +53,7 @@ $(B)/3_2_place_gp.odb: $(B)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/sc
 	rm -f $(FLOW_LOGS)/3_2_place_gp.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/3_2_place_gp.log flow/place.tcl
 
-$(B)/3_3_place_dp.odb: $(B)/3_2_place_gp.odb flow/libs.tcl flow/detail_place.tcl flow/report_timing.tcl
+$(B)/3_3_place_dp.odb: $(B)/3_2_place_gp.odb flow/libs.tcl flow/detail_place.tcl flow/spares.tcl flow/report_timing.tcl
 	rm -f $(FLOW_LOGS)/3_3_place_dp.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_dp.log flow/detail_place.tcl
 
@@ -82,8 +82,9 @@ SIGNOFF_BENCH ?= build/signoff_bench
 early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
-# continuous integration
-ci: model-test bench eco1-model-test eco2-model-test eco2-bench ci-flow equivalence early
+# continuous integration: the benches of 1.0 and 1.2, and the 1.125 GHz grade's flow through global placement,
+# its equivalence proof and early sign-off; the 1.x layouts are left to make signoff
+ci: model-test bench eco1-model-test eco2-model-test eco2-bench grade-ci-flow grade-equivalence grade-early
 
 model-test:
 	python3 -m pytest -q model
@@ -132,7 +133,7 @@ layout-picture: $(B)/6_final.odb flow/picture.tcl
 # repairs on the routed design, with its own final DEF, netlist and GDS
 eco: $(B)/eco_final.gds
 
-$(B)/7_eco.odb: $(B)/6_final.odb flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(B)/7_eco.odb: $(B)/6_final.odb flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) $(ECO_PORTS_TCL)
 	rm -f $(FLOW_LOGS)/7_eco.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/7_eco.log flow/eco.tcl
 
@@ -156,6 +157,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	$(MAKE) checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -49,14 +49,15 @@ dict for {region clock} $spare_clocks {
             set name spare_${region}_[string tolower $kind]_$i
             if {$tie eq "" || $tied == $spare_ties_per_cell} {
                 set tie spare_${region}_tie_[expr {$index / $spare_ties_per_cell}]
+                set low spare_${region}_low_[expr {$index / $spare_ties_per_cell}]
                 place_inst -name $tie -cell TIELOx1_ASAP7_75t_$spare_flavour -location [list $x [expr {$y + 0.27}]]
-                make_net $tie
-                connect_pin $tie $tie/L
+                make_net $low
+                connect_pin $low $tie/L
                 set tied 0
             }
             place_inst -name $name -cell $master -location [list $x $y]
             foreach input $inputs {
-                connect_pin $tie $name/$input
+                connect_pin $low $name/$input
             }
             if {[string match *DF* $kind]} {
                 connect_pin [get_full_name $clock] $name/CLK
@@ -75,7 +76,7 @@ dict for {region clock} $spare_clocks {
 foreach inst [$spare_block getInsts] {
     if {[string match spare_*_tie_* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
-        set_dont_touch [get_nets [$inst getName]]
+        set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/L]]
     }
 }
 puts "spares: $spare_count cells"
