@@ -152,7 +152,7 @@ registers, routed                   ``u_cg_grad.en_q`` +246.7 / +175.5, grad_fre
 Sign-off's frozen check starts at 1.1's routed layout and confirms that ports, pins, pin order, outline,
 clock tree and placement are 1.1's apart from the 20 removed gates and the new register.
 
-The issue asks for every resized cell under the frozen table's except. Sign-off's frozen check counts a
+The plan listed every resized cell under the frozen table's except. Sign-off's frozen check counts a
 flavour change as a resize and not as a change of placement, and a name under except that matches no
 change fails it (a probe that listed one of the 211 gave ``frozen.except names that match no change``). The
 211 cells are therefore bounded by the goal on resized cells, with their reason, and listed by the plan's
