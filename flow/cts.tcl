@@ -161,6 +161,21 @@ if {[info exists ::env(CTS_PORT_LEAF_PORTS)]} {
         }
     }
 
+    # The capture registers take the flavour CTS_PORT_CAPTURE_FLAVOUR of their cell, since setup at SS and
+    # hold at FF together take less of the window there (SDFHx1: 17 ps SLVT, 26 to 31 ps RVT).
+    if {[info exists ::env(CTS_PORT_CAPTURE_FLAVOUR)]} {
+        dict for {net pins} $captures {
+            foreach pin [dict keys $pins] {
+                set cell [get_cells -of_objects [get_pins $pin]]
+                set master [get_property $cell ref_name]
+                set flavoured [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_$::env(CTS_PORT_CAPTURE_FLAVOUR)]
+                if {$flavoured ne $master} {
+                    replace_cell $cell $flavoured
+                }
+            }
+        }
+    }
+
     # one root for each group's registers, each leaf drives up to CTS_PORT_LEAF_FANOUT of them, neighbours
     # by height, with no tree below it
     dict for {net pins} $captures {

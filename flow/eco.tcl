@@ -21,6 +21,26 @@ if {[file exists $::env(ECO_SPEF_SS)] && [file exists $::env(ECO_SPEF_FF)]} {
 report_corners 7_eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/7_eco_before_limits.rpt
 
+# delay cells and buffers of other flavours on the port paths, where a plan gives them. The flavours share
+# one footprint and the same pins, so no wire moves for them.
+set swapped {}
+proc eco_swap {name from to} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "$name is not a $from"
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [get_lib_cells */$to]
+    $inst setDoNotTouch $touch
+    lappend ::swapped $name
+}
+if {[info exists ::env(ECO_PORTS_TCL)]} {
+    source $::env(ECO_PORTS_TCL)
+    puts "eco: [llength $swapped] cells change flavour"
+    report_corners 7_eco_swapped
+}
+
 # standing cells are locked, so that only new and resized cells move
 remove_fillers
 set locked {}

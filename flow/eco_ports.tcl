@@ -49,6 +49,18 @@ proc strength {name} {
     expr {[regexp {^HB([0-9])} $base -> size] ? $size : 0}
 }
 
+# gates that a path to one register may pass on its way from the delay cells, by default an AND gate;
+# ECO_PORT_THROUGH names others, such as an inverter pair that repair left at a port
+set through_cells [expr {[info exists ::env(ECO_PORT_THROUGH)] ? $::env(ECO_PORT_THROUGH) : {AND*}}]
+proc through {master} {
+    foreach pattern $::through_cells {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # the buffers and delay cells that lead to this pin alone: each drives one load on the way to it
 proc own_cells {pin} {
     set cells {}
@@ -78,7 +90,7 @@ proc own_cells {pin} {
                     break
                 }
                 set inst [$load getInst]
-                if {![llength [flavour [[$inst getMaster] getName]]] && ![string match {AND*} [[$inst getMaster] getName]]} {
+                if {![llength [flavour [[$inst getMaster] getName]]] && ![through [[$inst getMaster] getName]]} {
                     set exclusive 0
                     break
                 }
@@ -129,8 +141,13 @@ foreach end [lsort -dictionary [dict keys $ends]] {
     puts $table [format "%-36s %+8.1f %+8.1f %+8.1f %+8.1f  %d" $end $setup_before $hold_before $setup_after $hold_after [llength $done]]
 }
 
-# sector inputs: their shift hold buffers take slower flavours while the functional setup keeps its floor
-foreach port {sec_gate sec_strobe} {
+# sector inputs, and the others named in ECO_PORT_HOLD_INPUTS: their shift hold buffers take slower
+# flavours while the functional setup keeps its floor
+set hold_inputs {sec_gate sec_strobe}
+if {[info exists ::env(ECO_PORT_HOLD_INPUTS)]} {
+    set hold_inputs [lmap port [get_ports $::env(ECO_PORT_HOLD_INPUTS)] {get_full_name $port}]
+}
+foreach port $hold_inputs {
     foreach path [find_timing_paths -from [get_ports $port] -path_delay min -corner shift_ff -group_path_count 10 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         set end [get_full_name $pin]

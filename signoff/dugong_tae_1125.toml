@@ -3,7 +3,7 @@ design = "build/eco2/src/design.json"
 patience = 3
 
 [vars]
-layout = "build/grade_1125/flow/final"
+layout = "build/grade_1125/flow/eco_final"
 
 [files]
 synth = "build/grade_1125/flow/1_synth.v"
