@@ -53,7 +53,7 @@ $(B)/3_2_place_gp.odb: $(B)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/sc
 	rm -f $(FLOW_LOGS)/3_2_place_gp.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/3_2_place_gp.log flow/place.tcl
 
-$(B)/3_3_place_dp.odb: $(B)/3_2_place_gp.odb flow/libs.tcl flow/detail_place.tcl flow/spares.tcl flow/report_timing.tcl
+$(B)/3_3_place_dp.odb: $(B)/3_2_place_gp.odb flow/libs.tcl flow/detail_place.tcl flow/spares.tcl flow/port_captures.tcl flow/report_timing.tcl
 	rm -f $(FLOW_LOGS)/3_3_place_dp.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_dp.log flow/detail_place.tcl
 
@@ -133,7 +133,7 @@ layout-picture: $(B)/6_final.odb flow/picture.tcl
 # repairs on the routed design, with its own final DEF, netlist and GDS
 eco: $(B)/eco_final.gds
 
-$(B)/7_eco.odb: $(B)/6_final.odb flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) $(ECO_PORTS_TCL)
+$(B)/7_eco.odb: $(B)/6_final.odb flow/corners.tcl flow/eco.tcl flow/eco_chains.tcl $(SDC_FUNC) $(SDC_SHIFT) $(ECO_PORTS_TCL)
 	rm -f $(FLOW_LOGS)/7_eco.log
 	$(PNR_RUN) -log $(FLOW_LOGS)/7_eco.log flow/eco.tcl
 

@@ -12,8 +12,18 @@ repair_design -case_ports
 if {[info exists ::env(SPARE_CELLS)]} {
     source flow/spares.tcl
 }
+if {[info exists ::env(PLACE_PORT_CAPTURE_PORTS)]} {
+    source flow/port_captures.tcl
+}
 
 detailed_placement
+
+# the capture registers placed at their pins stay there
+if {[info exists ::env(PLACE_PORT_CAPTURE_PORTS)]} {
+    foreach name $port_captures {
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+}
 improve_placement
 check_placement -verbose
 
