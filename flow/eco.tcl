@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
 
 # repairs of the last slew, setup and hold misses, with the wires of the touched nets routed anew
 global_route -start_incremental
+if {[info exists ::env(ECO_CHAIN_PORTS)]} {
+    source flow/eco_chains.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)

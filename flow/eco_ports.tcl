@@ -145,7 +145,10 @@ foreach end [lsort -dictionary [dict keys $ends]] {
 # flavours while the functional setup keeps its floor
 set hold_inputs {sec_gate sec_strobe}
 if {[info exists ::env(ECO_PORT_HOLD_INPUTS)]} {
-    set hold_inputs [lmap port [get_ports $::env(ECO_PORT_HOLD_INPUTS)] {get_full_name $port}]
+    set hold_inputs {}
+    if {[llength $::env(ECO_PORT_HOLD_INPUTS)]} {
+        set hold_inputs [lmap port [get_ports $::env(ECO_PORT_HOLD_INPUTS)] {get_full_name $port}]
+    }
 }
 foreach port $hold_inputs {
     foreach path [find_timing_paths -from [get_ports $port] -path_delay min -corner shift_ff -group_path_count 10 -endpoint_path_count 1] {
