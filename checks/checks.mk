@@ -35,7 +35,9 @@ IDLE_POWER_DESIGN ?= $(PLACED_DB)
 IDLE_POWER_SDC ?= $(SDC_FUNC)
 # without extracted parasitics the power analysis estimates them from placement
 IDLE_POWER_SPEF ?=
-# the bench's windows taken as idle and as full load
+# the bench's windows taken as idle and as full load, and plusargs of the workload run, such as another
+# grade's clk_ch period
+WORKLOAD_PLUSARGS ?=
 IDLE_WINDOW ?= idle
 BUSY_WINDOW ?= busy
 # The regional clocks of the 1.2 sources from `make eco2-src`, or of a netlist with the same bench. The
@@ -147,7 +149,7 @@ idle_power:
 	@mkdir -p $(IDLE_POWER_DIR)
 	@$(call netlist,idle_power,$(IDLE_POWER_DESIGN),$(IDLE_POWER_DIR))
 	@$(SIM_NETLIST_RUN) tb_dugong_tae $(IDLE_POWER_DIR)/netlist.v $(IDLE_POWER_DIR)/cells.v sim/macros/*.sv \
-		$(BENCH_FILES) +test=workload > $(IDLE_POWER_DIR)/workload.log 2>&1; \
+		$(BENCH_FILES) +test=workload $(WORKLOAD_PLUSARGS) > $(IDLE_POWER_DIR)/workload.log 2>&1; \
 	grep -q '^BENCH PASS' $(IDLE_POWER_DIR)/workload.log \
 		|| { echo "idle_power: cannot run, the workload fails on the netlist, see $(IDLE_POWER_DIR)/workload.log"; exit 1; }
 	@for window in $(sort $(IDLE_WINDOW) $(BUSY_WINDOW)); do \
@@ -156,7 +158,7 @@ idle_power:
 		[ -n "$$start" ] && [ -n "$$end" ] || { echo "idle_power: cannot run, the workload has no $$window window"; exit 1; }; \
 		echo "idle_power: $$window window from $$start to $$end ns"; \
 		$(SIM_NETLIST_RUN) tb_idle_power $(IDLE_POWER_DIR)/netlist.v $(IDLE_POWER_DIR)/cells.v sim/macros/*.sv \
-			$(BENCH_FILES) checks/idle_power/tb_idle_power.sv +test=workload +window_end_ns=$$end \
+			$(BENCH_FILES) checks/idle_power/tb_idle_power.sv +test=workload $(WORKLOAD_PLUSARGS) +window_end_ns=$$end \
 			$(call SIM_ACTIVITY,$(IDLE_POWER_DIR)/$$window.nets.saif,$(ACTIVITY_SCOPE),$$(awk "BEGIN {printf \"%d\", $$start * 1000 + 0.5}")) \
 			> $(IDLE_POWER_DIR)/$$window.log 2>&1 \
 			|| { echo "idle_power: cannot run, the $$window run stopped, see $(IDLE_POWER_DIR)/$$window.log"; exit 1; }; \

@@ -9,16 +9,21 @@ GRADE_RTL = $(ECO2_RTL)
 # floorplan: 1.2's outline, so that macros and pins come out where 1.2 has them
 GRADE_FLOORPLAN = DIE_SIZE="118.368 177.120"
 
-# placement: spare clusters, the flops among them plain and unscanned. The library has no mux cell, so
-# AO22x1 stands for one, with a spare inverter for its select.
-GRADE_PLACE = SPARE_FLAVOUR=L SPARE_CELLS_PER_TIE=4 \
+# placement: the equalizer and sector capture registers at their pins; spare clusters, the flops among them
+# plain and unscanned. The library has no mux cell, so AO22x1 stands for one, with a spare inverter for its
+# select.
+GRADE_PLACE = PLACE_PORT_CAPTURE_PORTS="eq_* sec_*" PLACE_PORT_CAPTURE_DEPTH=3 PLACE_PORT_CAPTURE_INSET=4 \
+	SPARE_FLAVOUR=L SPARE_CELLS_PER_TIE=4 \
 	SPARE_CELLS="INVx2 10 NAND2x1 10 NOR2x1 10 AOI21x1 6 OAI21x1 6 AOI22x1 4 OAI22x1 4 AO22x1 4 BUFx2 8 DFFHQNx1 6"
 
 # clock trees: the equalizer and sector capture registers on leaves of their own below their gate or the
-# control tap, in SLVT flops; smaller clusters for faster leaves, since the mean arrival counts against the
-# port windows
-GRADE_CTS = CTS_PORT_LEAF_PORTS="eq_* sec_*" CTS_PORT_LEAF_CELL=BUFx12f_ASAP7_75t_L CTS_PORT_LEAF_DEPTH=3 \
-	CTS_PORT_LEAF_FANOUT=16 CTS_PORT_CAPTURE_FLAVOUR=SL CTS_CLUSTER_SIZE=20
+# control tap, in SLVT flops; SLVT buffers and smaller clusters for a shorter insertion, since the mean
+# arrival counts against the port windows. The pad buffers stay LVT, as they serve for delay.
+GRADE_CTS = CTS_PORT_LEAF_PORTS="eq_* sec_*" CTS_PORT_LEAF_CELL=BUFx12f_ASAP7_75t_SL CTS_PORT_LEAF_DEPTH=3 \
+	CTS_PORT_LEAF_FANOUT=16 CTS_PORT_CAPTURE_FLAVOUR=SL CTS_CLUSTER_SIZE=20 \
+	CTS_TRUNK_CELL=BUFx16f_ASAP7_75t_SL CTS_TAP_CELL=BUFx6f_ASAP7_75t_SL CTS_MACRO_CELL=BUFx12f_ASAP7_75t_SL \
+	CTS_DETPORT_CELL=BUFx12f_ASAP7_75t_SL CTS_BUFFERS="BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+	BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 
 # timing repair: shift hold chains of the buffer with the lowest ratio of slow to fast delay
 GRADE_REPAIR = SHIFT_HOLD_CELL=BUFx12f_ASAP7_75t_SL
@@ -76,7 +81,7 @@ GRADE_CHECKS = DESIGN_JSON=$(ECO2_SRC)/design.json CHECK_RTL="$(ECO2_RTL)" SDC_F
 	SCAN_DESIGN=$(GRADE_FINAL_DB) SCAN_REPORT=$(GRADE_FLOW)/reports/3_1_scan_chains.rpt GATING_DESIGN=$(GRADE_FINAL_DB) \
 	VT_DEF=$(GRADE_FLOW)/eco_final.def UTILIZATION_DEF=$(GRADE_FLOW)/3_3_place_dp.def CLOCK_TREE_DESIGN=$(GRADE_FINAL_DB) \
 	CLOCK_TREE_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef IDLE_POWER_DESIGN=$(GRADE_FINAL_DB) \
-	IDLE_POWER_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef PINS_DEF=$(GRADE_FLOW)/eco_final.def CHECKS_BUILD=build/checks_1125
+	IDLE_POWER_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef WORKLOAD_PLUSARGS=+period_ns=0.889 PINS_DEF=$(GRADE_FLOW)/eco_final.def CHECKS_BUILD=build/checks_1125
 GRADE_REGIONS = REGION_REPORT=build/report_1125 REGION_DESIGN=$(GRADE_FINAL_DB) SDC_FUNC=$(GRADE_SDC_FUNC) \
 	REGION_SPEF_SS=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef REGION_SPEF_FF=$(GRADE_SIGNOFF_OUT)/parasitics/FF.spef \
 	REGION_IDLE_SAIF=build/checks_1125/idle_power/$(IDLE_WINDOW).saif \
@@ -100,9 +105,10 @@ grade-checks: $(ECO2_SRC)/.patched
 	exit $$status
 
 # The closing ECO on the routed database, with sign-off's parasitics of it. A plan step gives the delay
-# cells of the detector inputs faster flavours while their hold keeps 10 ps at FF, and the hold chains of
-# the equalizer and sector inputs slower ones while their setup keeps 3 ps at SS; the ECO stage swaps them in
-# place, then repairs the last setup and hold misses with every standing cell locked.
+# cells of the detector inputs faster flavours while their hold keeps 10 ps at FF, and the ECO stage swaps
+# them in place. It then sets the hold chains of the equalizer and sector inputs a stage at a time, to 6 ps
+# of hold at FF where setup at SS keeps 3 ps (a session of both corners reads setup about 6 ps below
+# sign-off's), and repairs the last setup and hold misses with every standing cell locked.
 GRADE_ROUTED_SIGNOFF ?= build/signoff/dugong_tae_1125_routed
 GRADE_ECO_SPEF = ECO_SPEF_SS=$(GRADE_ROUTED_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FF=$(GRADE_ROUTED_SIGNOFF)/parasitics/FF.spef
 
@@ -119,13 +125,14 @@ $(GRADE_FLOW)/ports.tcl: $(GRADE_FLOW)/6_final.odb flow/eco_ports.tcl flow/corne
 		$(GRADE_ROUTED_SIGNOFF)/parasitics/SS.spef $(GRADE_ROUTED_SIGNOFF)/parasitics/FF.spef
 	rm -f $(GRADE_FLOW)/logs/ports.log
 	ECO_DB_IN=$(GRADE_FLOW)/6_final.odb ECO_PORTS_OUT=$@.part ECO_PORTS_TABLE=$(GRADE_FLOW)/ports.txt $(GRADE_ECO_SPEF) \
-		SDC_FUNC=$(GRADE_SDC_FUNC) ECO_PORT_HOLD_INPUTS="eq_* sec_*" ECO_PORT_THROUGH="AND* INV*" ECO_PORT_HOLD_TARGET=10 ECO_PORT_SETUP_FLOOR=3 \
+		SDC_FUNC=$(GRADE_SDC_FUNC) ECO_PORT_HOLD_INPUTS= ECO_PORT_HOLD_TARGET=10 ECO_PORT_SETUP_FLOOR=3 \
 		$(PNR_RUN) -log $(GRADE_FLOW)/logs/ports.log flow/eco_ports.tcl
 	mv $@.part $@
 
 grade-eco: grade-routed-parasitics
 	$(MAKE) $(GRADE_FLOW)/ports.tcl
-	$(GRADE_MAKE) eco $(GRADE_ECO_SPEF) ECO_PORTS_TCL=$(GRADE_FLOW)/ports.tcl
+	$(GRADE_MAKE) eco $(GRADE_ECO_SPEF) ECO_PORTS_TCL=$(GRADE_FLOW)/ports.tcl ECO_CHAIN_PORTS="eq_* sec_*" \
+		ECO_CHAIN_HOLD=6 ECO_CHAIN_SETUP=3
 
 # the table of spare cells, from the routed DEF
 grade-spares: report/spares.py

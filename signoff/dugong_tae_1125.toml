@@ -47,7 +47,7 @@ reason = "the clk_ch reset pin is asynchronous and only reaches the two-flop res
 modes = ["func"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.889"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
