@@ -541,25 +541,31 @@ takes about 1.6 times (1.2's mean arrival, 261.5 ps at SS against 163.0 ps at FF
 192 ps at FF and 405 ps at SS, the window closed at +8.4 ps, and at 889 ps it is 44 ps short. No delay
 cell can give either side more, so the grade changes the chain, the tree and the capture clock:
 
+* the capture registers and the gates between them and their pins sit 4 um inside their pins, so that no
+  slow wire or weak gate takes window between the chain and the register;
+* the capture registers are SDFHx1 SLVT, whose setup at SS and hold at FF take 17 ps of the window
+  against 26 to 31 ps for RVT;
 * the hold chains are of BUFx12f SLVT, whose slow-to-fast ratio (1.85 with the derates) is the lowest
   of the kit's buffers and delay cells, in place of BUFx4 SLVT; over about 190 ps at FF that gives the
   window about 25 ps;
-* the regional trees are built in clusters of 20 registers in place of 30, which cuts their leaf delay,
-  and so the mean arrival that the window counts from;
+* the clock trees, trunk, taps and leaves use SLVT buffers and clusters of 20 registers in place of 30,
+  which brings the latest region from 282 to 265 ps and the mean arrival with it;
 * the 48 equalizer capture registers hang on three leaves of their own, each a BUFx12f driving 16
   registers with no tree below it, under one root buffer on the alignment gate's output, and the two
-  sector capture registers on one leaf under a root on the control tap. The roots stay behind their
-  group's padding, so the registers arrive a tree level ahead of their group, within the 44 ps of the
-  mean that sign-off allows registers on port paths. A picosecond of capture insertion at FF saves 1.85
-  ps of chain at SS and costs the 1.6 ps that the capture clock comes earlier there, so the leaves
-  give the window only a few picoseconds; their main use is a short and even capture clock;
-* the leaves are found by query, as the registers that each eq_* and sec_* input reaches within three
-  cells.
+  sector capture registers on one leaf under a root on the control tap. The leaves are found by query, as
+  the registers that each eq_* and sec_* input reaches within three cells. The roots stay behind their
+  group's padding and the tree builder places each root as one of its leaves, so the registers arrive
+  within 20 ps of their group (the alignment group spans 237 to 257 ps at SS, the control group 264 to
+  269 ps), inside the 44 ps of the mean that sign-off allows registers on port paths. A picosecond of
+  capture insertion at FF saves 1.85 ps of chain at SS and costs the 1.6 ps that the capture clock comes
+  earlier there, so an earlier leaf would give the window little; the leaves give a short and even capture
+  clock.
 
-Each input's chain is then set between its setup at SS and its shift hold at FF: the flow builds it up to
-16 ps of hold while setup keeps 12 ps, and the closing ECO changes the flavour of its buffers on sign-off's
-parasitics. The equalizer outputs keep 889 - 375 - 28 = 486 ps for clock-to-output and path, with over
-200 ps to spare.
+The flow builds each chain up to 16 ps of hold while setup keeps 12 ps on its own estimates. The closing
+ECO then sets each chain on sign-off's parasitics of the routed layout, a stage at a time, until hold in
+both modes at both corners keeps 6 ps where setup keeps 3 ps in a session of both corners, and last slows
+single buffers by a flavour (``flow/eco_chains.tcl``). The equalizer outputs keep 889 - 375 - 28 = 486 ps for
+clock-to-output and path, with over 200 ps to spare.
 
 Path classes at the start
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,9 +608,9 @@ gradient array, extractor,      timing repair after the tree and on the global r
 between regions                 takes SLVT cells (13.7% in 1.2 against a limit of 28%); a scripted
                                 repair on the routed database with sign-off's parasitics takes the
                                 last misses
-equalizer and strobe inputs     clock arrival and place of the capture registers (leaves of their
-                                own), the chain cell and the cluster size above; each input's chain
-                                is then set between its setup at SS and its shift hold at FF
+equalizer and strobe inputs     place and clock of the capture registers (at their pins, SLVT flops,
+                                leaves of their own), the chain cell, and SLVT clock trees in smaller
+                                clusters; the closing ECO sets each chain on sign-off's parasitics
 detector inputs and outputs     clock arrival: the early detector-port branch of 1.x, with about 20 ps
                                 of wire left to the output path; the closing ECO gives the input
                                 delay cells the fastest flavour that keeps 10 ps of hold at FF, as
@@ -614,4 +620,5 @@ bus inputs                      their shift hold chains follow the scan feed's p
 ==============================  =====================================================================
 
 No class needs an RTL change: every class is positive after the tree with the plan's settings, so no
-placed timing report shows one that implementation cannot close.
+placed timing report shows one that implementation cannot close. The grade's routed layout after its
+closing ECO holds every class on sign-off's parasitics; its figures are in the run record of the grade.
