@@ -17,6 +17,24 @@ dugong_tae,setup_slack_ns,0.00674
 dugong_tae,synth_cells,44690
 dugong_tae,timed_endpoints,31355
 dugong_tae,wire_length_um,324270
+dugong_tae_1125,bench_bits_per_cycle,2
+dugong_tae_1125,bench_busy_end_ns,9534.78
+dugong_tae_1125,bench_busy_start_ns,8184.45
+dugong_tae_1125,bench_idle_end_ns,15903.5
+dugong_tae_1125,bench_idle_start_ns,14021.5
+dugong_tae_1125,cell_area_um2,8128.13
+dugong_tae_1125,core_area_um2,19707.5
+dugong_tae_1125,die_area_um2,20965.3
+dugong_tae_1125,excepted_endpoints,358
+dugong_tae_1125,exceptions,12
+dugong_tae_1125,hold_slack_ns,0.00646
+dugong_tae_1125,max_delays_ns,0.889
+dugong_tae_1125,period_ns,0.889
+dugong_tae_1125,power_mw,106.729
+dugong_tae_1125,setup_slack_ns,0.002614
+dugong_tae_1125,synth_cells,46489
+dugong_tae_1125,timed_endpoints,31359
+dugong_tae_1125,wire_length_um,334554
 dugong_tae_eco1,bench_bits_per_cycle,2
 dugong_tae_eco1,bench_busy_end_ns,9534.78
 dugong_tae_eco1,bench_busy_start_ns,8184.45
