@@ -36,6 +36,16 @@ ECO 2 sign-off         94bdef2   whole sign-off, PASS    +8.1       0          +
 release 1.2, 1.0 part  858ed66   whole sign-off, PASS    +6.7       0          +2.2      15        0      52,417  57.7% util
 release 1.2, ECO 1     858ed66   whole sign-off, PASS    +6.7       0          +2.3      n/a       0      52,431  57.7% util
 release 1.2, ECO 2     858ed66   whole sign-off, PASS    +8.1       0          +6.3      n/a       0      52,481  57.7% util
+grade synth            36c9ed3   synthesis               -172.9     -22,545    n/a       n/a       n/a    46,498  10,169 um2
+grade 1, 1.2 settings  work      clock trees, estimate   +17.7      0          -19.3     n/a       n/a    n/a     n/a
+grade 4                work      detailed route, final   -4.1       -21.9      +1.5      0         0      n/a     n/a
+grade sign-off 1       work      whole sign-off, FAIL    -4.2       -25.7      -17.7     0         0      n/a     n/a
+grade 6                c190111   detailed route, final   +11.1      0          -6.7      0         0      n/a     n/a
+grade sign-off 2       work      whole sign-off, FAIL    +10.4      0          -8.5      0         0      n/a     n/a
+grade 10               007d9a5   detailed route, final   +1.6       0          +1.6      0         0      n/a     n/a
+grade ECO              007d9a5   ECO, detailed route     -7.2       -11.1      +10.9     n/a       0      55,598  59.9% util
+grade sign-off 3       007d9a5   whole sign-off, record  +2.6       0          +6.5      0         0      55,598  59.9% util
+grade sign-off 4       8e4f6aa   whole sign-off, PASS    +2.6       0          +6.5      0         0      55,598  59.9% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -64,6 +74,8 @@ record                             decided
 ``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
 ``eco2.rst``                       ECO 2: the gradient array takes each step once, and the port delay
                                    cells change flavour, on 1.1's routed database
+``grade_1125.rst``                 the 1.125 GHz grade: placed start against 1.2, the capture registers'
+                                   place and clock, the closing ECO and the grade's sign-off
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -75,3 +87,8 @@ the ECO routes only the touched nets, so it has no global-route overflow of its 
 the same, from a session that holds both corners, which reads setup at SS about 7 ps below sign-off's
 session of one corner; its sign-off ran in the work tree of commit 94bdef2 and wrote the records of commit
 3f7c800, and ``eco2.png`` shows the cells around ECO 2 with its new cells highlighted.
+
+The grade rows run at 889 ps. Rows marked "work" ran on scripts of the work tree that the next commit of
+``runs/grade_1125.rst`` describes; grade 1's figures are the flow's estimate after the tree, and the other
+flow rows its own extraction with both modes loaded. ``grade_1125.png`` is the routed layout of the grade's closing ECO, and
+``grade_1125_spares.csv`` lists its spare cells, written by ``make grade-spares``.

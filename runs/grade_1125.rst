@@ -64,6 +64,9 @@ sign-off 1  run 4's layout                                   whole sign-off     
             at a time                                        (sign-off 2)
 10          SLVT clock buffers                               ECO plan             every chain within its targets: setup
                                                                                   +5.7 ps or more, hold +6.1 ps or more
+sign-off 3  run 10's ECO layout                              whole sign-off       every check passed but the record, which
+                                                                                  had no rows yet
+sign-off 4  the same, with --record                          whole sign-off       SIGNOFF PASS
 ==========  ===============================================  ===================  ==========================================
 
 Run 2. The capture registers were first moved onto a net of their own below their gate and handed to the
@@ -108,3 +111,108 @@ read. The clocks check passed, with the capture registers within sign-off's 44.4
 Run 10. The clock buffers, trunk, taps and leaves take SLVT cells (the pad buffers stay LVT). The latest
 region came to 265.4 ps against 281.6 ps, and on sign-off's parasitics every chain reached setup of +5.7 ps
 or more and hold of +6.1 ps or more in both modes at both corners, sec_gate with three more stages.
+
+Closing ECO
+-----------
+
+``make grade-eco``, with the scripts as committed in 007d9a5, took sign-off's parasitics of run 10's routed layout
+(``build/signoff/dugong_tae_1125_routed``), planned the detector inputs' delay cells and ran the ECO stage on
+the routed database. In a session of both corners on those parasitics:
+
+==============================  ==============================  ==============================
+item                            before                          after
+==============================  ==============================  ==============================
+detector inputs, 39 registers   setup +9.5 ps at worst          setup +122.8 ps, hold at FF
+                                                                +10.0 ps at worst; 120 delay
+                                                                cells to faster flavours
+equalizer inputs, 48            setup +7.9 ps, hold +6.1 ps     unchanged
+                                at worst
+sec_gate                        setup +47.2, hold -16.9 ps      +5.7 / +6.1 ps: two gates to
+                                                                SLVT, 3 stages, 4 buffers LVT
+sec_strobe                      setup +33.6, hold -3.3 ps       +8.0 / +11.8 ps: one gate, 2
+                                                                stages
+==============================  ==============================  ==============================
+
+Hold repair then found no miss and padded 608 endpoints that held by less than its own allowance with 661
+buffers (the tools notes give the message). The touched nets were routed again with 0 violations. The flow's
+own extraction of the result reads sec_gate's setup at -7.2 ps; sign-off reads the block's worst setup at
++2.6 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/dugong_tae_1125.toml --record`` on the closing ECO's layout, in the work tree of commit
+8e4f6aa (sign-off 4, 26 minutes)::
+
+    PASS  slack        36 of 36 items passed, 519 s
+    PASS  clocks       13 of 13 items passed, 1537 s
+    PASS  ir           2 of 2 items passed, 1405 s
+    SIGNOFF PASS dugong_tae_1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================  ============================  ============================
+figure                             1.2 (ECO 2 sign-off)          grade (sign-off 4)
+=================================  ============================  ============================
+clk_ch period                      941 ps                        889 ps
+setup, func SS / TT / FF           +8.1 / +110 / +151 ps         +2.6 / +97.6 / +133.7 ps
+hold, func FF / shift FF           +10.4 / +6.3 ps               +12.5 / +6.5 ps
+clk_ch mean arrival, SS / FF       262 / 163 ps                  247 / 159 ps
+port registers from the mean       8.9 ps                        41.7 ps (limit 44.45)
+placed cells                       52,481                        55,598
+power (est.)                       98.2 mW                       106.7 mW
+static IR drop (est.)              2.03%                         2.14%
+DRC, router violations             0, 0                          0, 0
+=================================  ============================  ============================
+
+The block checks, the pins against 1.2's, the regional clocks on the routed netlist, the region report and
+the path classes (``make grade-checks``) all passed on the same layout and sign-off's parasitics of it:
+
+=================  =================================================================================
+check              result
+=================  =================================================================================
+reset_x            0 of 6944 output samples X or Z
+scan_shift         16 chains shift 7,449 flops (u_ctrl.grad_fresh among them), lengths 480 to 481
+                   and 246
+gating_share       95.6% of 7,253 clk_ch flops behind the regional gates
+vt_mix             SLVT 17.0% of 55,598 placed cells
+utilization        56.9% at detailed placement (59.9% routed)
+clock_tree         trunk 113 ps, spread 17 ps; regions 239 to 276 ps, skew 3 to 20 ps; detector port
+                   116 ps; control 269 ps
+idle_power         2.79 mW idle against 35.5 mW at full load, 7.9%
+pins               same die, and all 455 pins on 1.2's layer, shape and place
+region_clocks      5 runs, 327,055 edges for each region, every gate within its rule
+path classes       every internal path holds at least +6 ps at FF in both modes
+=================  =================================================================================
+
+Worst slack of each class at SS, and of the equalizer and sector inputs' shift hold at FF, on sign-off's
+parasitics (``build/paths_1125``):
+
+==============================  ===============  ===============
+class                           1.2 at 941 ps    grade at 889 ps
+==============================  ===============  ===============
+detector inputs                 +149.7           +56.3
+detector outputs                +35.8            +32.5
+equalizer and strobe inputs     +8.4             +2.8 (sec_gate)
+the same, shift hold at FF      +6.4             +6.5 (sec_gate)
+within extract                  +32.0            +31.9
+within grad                     +27.7            +22.9
+within stats                    +76.1            +109.3
+within control                  +171.4           +9.0
+between regions                 +49.1            +85.0
+out of macros                   +106.4           +63.8
+==============================  ===============  ===============
+
+The equalizer inputs hold +5.5 ps (eq_raw1) to +11.8 ps of setup and +12.4 ps or more of shift hold, wider
+than in 1.2. sec_gate keeps +2.8 ps of setup against 1.2's +9.9 ps, and the control group's worst path
+(``u_ctrl.stats_ctx``) keeps +9.0 ps against 171 ps.
+
+Not checked
+-----------
+
+* The grade has not yet been rebuilt and signed off from a clean clone, and ``signoff run --release`` has not
+  run on it; release 2.0 waits for both.
+* The hand-off views of the grade were built and read back in the work tree (``runs/handoff.rst``), not in a
+  clean clone.
+* Idle power rose from 5.4% to 7.9%, most of it the leakage of the 1,081 SLVT chain buffers (the region
+  report's port_hold row, 0.60 mW of 2.79 mW idle).
+* The spare cells were placed and listed, but no metal-only change was tried with them.
+* The TT corner is judged by sign-off only; the path classes read SS and FF.
