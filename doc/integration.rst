@@ -1,16 +1,18 @@
 Integration notes
 =================
 
-Dugong-TAE is delivered as a hardened block, ``dugong_tae``, with its views built by ``make handoff`` from
-the routed database of release 1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's
-function, ports and registers are specified in the plan and the interface document. This note gives what the
-chip level needs to place, connect, power and time it. The figures come from the layout built from commit
-e42ebd1 and its whole sign-off (run record ``runs/closure.rst``). ECO 1 and ECO 2 changed cells inside the
-statistics, gradient and control groups and no port, pin or standing cell's place; ECO 2 added one register
-to a leaf of the control group's clock tree and changed the flavour of the port paths' delay cells in place,
-which moves the input windows below (``runs/eco2.rst``). The clock arrivals and power of 1.2's whole sign-
-off and region report lie within 1 ps and 0.1 mW of those given here. Figures marked (est.) rest on the
-kit's typical-only SRAM views or on the specification's power per macro.
+Dugong-TAE is delivered as a hardened block, ``dugong_tae``, in two grades that share outline and pins: at
+1.0625 GHz from the routed database of release 1.2, and at 1.125 GHz from its own layout (section 1.125 GHz
+grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
+1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's function, ports and registers are
+specified in the plan and the interface document. This note gives what the chip level needs to place, connect,
+power and time it. The figures come from the layout built from commit e42ebd1 and its whole sign-off (run
+record ``runs/closure.rst``). ECO 1 and ECO 2 changed cells inside the statistics, gradient and control groups
+and no port, pin or standing cell's place; ECO 2 added one register to a leaf of the control group's clock
+tree and changed the flavour of the port paths' delay cells in place, which moves the input windows below
+(``runs/eco2.rst``). The clock arrivals and power of 1.2's whole sign-off and region report lie within 1 ps
+and 0.1 mW of those given here. Figures marked (est.) rest on the kit's typical-only SRAM views or on the
+specification's power per macro.
 
 Views
 -----
@@ -65,6 +67,54 @@ sec_strobe    +14.1      +160.8     +7.4       1.1: setup +24.7, shift hold +4.9
 Every input keeps at least +6 ps of hold at FF in both modes, the margin that the block keeps for flat
 timing at the chip level; sign-off reads sec_gate's shift hold as +6.26 ps and eq_raw1's setup as +8.14 ps. The outputs keep release 1.1's windows: det_tgt +35.8 ps of setup and eq_coef
 +281 ps at SS.
+
+1.125 GHz grade
+---------------
+
+The 1.125 GHz grade is the same block, with release 1.2's function, implemented anew for a clk_ch period of
+889 ps. It shares the outline and every pin with release 1.2: the die is 118.368 x 177.120 um, and each of
+the 455 pins has 1.2's layer, shape and place, which ``make grade-checks`` confirms against 1.2's routed DEF
+(``checks/pins.py``). A chip can therefore take either grade with one abstract and one floorplan. Its views
+are built beside 1.2's by ``make handoff``, in ``build/handoff_1125/``, with the same files, its own trunk
+plan and region report, and constraints at 889 ps; the detector budget is 578 ps in and out (65% of the
+period), the other budgets are 1.x's. The grade also carries 476 spare cells in seven clusters for a later
+metal-only fix (``runs/grade_1125_spares.csv``).
+
+The grade's worst slack of each input, from the path classes on the parasitics of its whole sign-off
+(``runs/grade_1125.rst``), in ps:
+
+============  =========  =========  =========
+input         setup SS   hold FF    hold FF
+                         func       shift
+============  =========  =========  =========
+det_valid     +72.1      +36.2      +33.4
+det_dec       +72.2      +36.2      +33.4
+det_surv      +56.3      +35.0      +32.3
+det_best      +71.1      +36.9      +34.1
+eq_raw0       +11.8      +162.1     +12.4
+eq_raw1       +5.5       +162.9     +13.2
+eq_y          +11.0      +164.4     +14.7
+sec_gate      +2.8       +156.2     +6.5
+sec_strobe    +4.8       +162.2     +12.5
+============  =========  =========  =========
+
+Every input keeps at least +6 ps of hold at FF in both modes. The outputs keep det_tgt +32.5 ps of setup
+and eq_coef +266 ps at SS. The grade's clocks come earlier than 1.2's, since its trees use SLVT buffers:
+
+======================================  =========  =========
+clock figure, 1.125 GHz grade           SS         FF
+======================================  =========  =========
+clk_ch mean arrival at the registers    247 ps     159 ps
+hclk mean arrival at the registers      121 ps     73 ps
+scan_clk mean arrival, shift            249 ps     159 ps
+detector-port registers (early branch)  116 ps     75 ps
+======================================  =========  =========
+
+At the workload and 889 ps the grade takes 106.7 mW (est.), 65.0 mW of it in the macros, and its static
+drop inside the block is 15.0 mV, 2.14% of the supply (est.), which leaves the grid above 0.86% at the
+block's pins. The standard cells idle at 7.9% of full load (2.79 mW), against 5.4% in 1.2, mostly the
+leakage of the SLVT hold chains on the equalizer and sector inputs. The chains are 16 as in 1.2 (chains 0
+to 14 of 480 or 481 flops, chain 15 of 246), with u_ctrl.grad_fresh scanned.
 
 Placement and routing
 ---------------------

@@ -58,6 +58,8 @@ handoff-views: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT
 	cp $(HANDOFF_GDS) $(HANDOFF)/dugong_tae.gds
 	cp $(HANDOFF_SPEF_SS) $(HANDOFF)/dugong_tae.spef
 	cp $(HANDOFF_REGIONS)/regions.txt $(HANDOFF)/regions.txt
+	printf 'Trunk plan\n==========\n\nLayout %s, latencies from %s.\n\n.. trunk-plan begin\n.. trunk-plan end\n' \
+		$(HANDOFF_DEF) $(HANDOFF_REGIONS)/clock_latency.csv > $(HANDOFF)/trunk_plan.rst
 	$(PYTHON_EXE) report/trunk_plan.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) \
 		--latency $(HANDOFF_REGIONS)/clock_latency.csv --doc $(HANDOFF)/trunk_plan.rst
 
