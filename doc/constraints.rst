@@ -104,3 +104,23 @@ shift  set_case_analysis 1                       test_mode                    se
 shift  set_case_analysis 1                       scan_en                      opens every regional gate and selects
                                                                               the scan inputs
 =====  ========================================  ===========================  ==========================================
+
+1.125 GHz grade
+---------------
+
+The grade's functional constraints are ``constraints/grade_1125/func.sdc``; its shift mode uses
+``constraints/shift.sdc`` unchanged, since no shift budget follows clk_ch. The file sets clk_ch's period
+once (``channel_period``, 889 ps) and derives from it every figure that follows the period:
+
+=============================  ===========================  ============
+figure                         derivation                   value
+=============================  ===========================  ============
+clk_ch period                  set                          889 ps
+detector input and output      65% of the period, rounded   578 ps
+delays (-max)                  up
+rst_ch_n bound                 one period                   889 ps
+crossing bounds, both ways     one period                   889 ps
+=============================  ===========================  ============
+
+The equalizer, strobe and AHB-Lite budgets, the uncertainties, drivers, loads and derates are those of
+``constraints/func.sdc``, and the grade adds no exception: it has the same twelve, with the same reasons.
