@@ -147,3 +147,35 @@ shift views have no arcs for scan_en and test_mode, which the mode holds high. A
 is not the worst at its end is left out of the comparison; 50 such ports in func and 47 in shift read lower
 in the view than in sign-off's row for the port, by up to 44.4 ps (hready setup at SS), which is
 pessimistic for the chip level.
+
+1.125 GHz grade
+---------------
+
+``make handoff`` now writes release 1.2's views into ``build/handoff/`` and the grade's into
+``build/handoff_1125/``, each with its trunk plan (``trunk_plan.rst``, generated from its routed DEF and
+region report) and region report (``regions.txt``); ``make handoff-check`` reads both back. They ran in the
+work tree of commit c25d130 at THREADS = 4, on 1.2's layout of commit 94bdef2 and on the grade's closing ECO
+(the layout of sign-off 4), and both passed, every view reading back as built. The grade's abstract has 1.2's
+size and all 455 of its PIN blocks equal to 1.2's, compared by script. Excerpt of the grade's check:
+
+.. code-block:: text
+
+   minimum period of clk_ch in func: SS 880.0, TT 671.5, FF 591.3 ps
+   minimum period of scan_clk in shift: SS 1448.9, TT 1060.5, FF 863.3 ps
+
+   Port slacks in ps in func, a top of each func view against sign-off's table of each end's worst path
+   interface                    check  SS                       TT                       FF
+                                          view sign-off apart ports    view sign-off apart ports    view sign-off apart ports
+   detector inputs              setup     56.1    56.3  -0.2  39   140.1   140.2  -0.1  39   186.6   186.7  -0.1  39
+   equalizer and strobe inputs  setup      2.6     2.6  -0.0  50   110.4   111.6  -1.2  50   167.3   169.5  -2.2  50
+   detector outputs             setup     32.5    32.4  +0.1  32    97.5    97.6  -0.0  32   133.7   133.7  -0.0  32
+
+   Port slacks in ps in shift, a top of each shift view against sign-off's table of each end's worst path
+   equalizer and strobe inputs  hold      16.6    16.5  +0.2  50    13.1    13.0  +0.1  50     6.6     6.5  +0.1  50
+   view and sign-off: worst slack, then their difference; allowed 3.0 ps
+
+   every view reads back as built
+
+Every interface of the grade lies within 2.2 ps of sign-off in both modes. As for 1.2, ports whose path is not
+the worst at their end are left out of the comparison; 35 of them read up to 36.6 ps lower in the view
+(hwrite hold at SS), which is pessimistic for the chip level. The 1.2 views read as in the section above.
