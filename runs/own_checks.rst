@@ -124,10 +124,16 @@ idle_power     idle and busy windows swapped                    ``idle_power: FA
 region_clocks  1.2 RTL with the statistics gate's test enable   ``region_clocks: FAILED in workload at 63.518
                tied to 1                                        ns, the stats clock passed the edge with its
                                                                 rule false at clk_ch edge 68``
+pins           the grade's routed DEF with eq_raw0[3] moved up  ``pins: eq_raw0[3] on M6 at (0.035, 144.048),
+               by two tracks (0.864 um)                         reference M6 at (0.035, 143.184)``, ``FAILED, 1
+                                                                differences in outline or pins``
 =============  ===============================================  =================================================
 
 The region_clocks row was added with release 1.2 and ran in this session's work tree (``make
-demo-region_clocks``, commit 94bdef2).
+demo-region_clocks``, commit 94bdef2). The pins row was added with the 1.125 GHz grade, whose pins check
+compares a layout's die and every pin's layer, shape and place with release 1.2's routed DEF; it ran as ``make
+demo-pins PINS_DEF=build/grade_1125/flow/eco_final.def`` in the work tree of commit 33956a9, and the same
+check passes on the unchanged DEF.
 
 Commands
 --------
