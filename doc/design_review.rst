@@ -509,15 +509,15 @@ padding. The grade's layout carries the fixes.
        paths, and gave sec_gate no wider window (21.9 ps) than before.
      - serious
      - Every leaf hangs below a root buffer that stays behind its group's padding, so the capture registers
-       arrive a tree level ahead of their group.
+       arrive with their group; sign-off reads every port register within 41.7 ps of the mean.
      - grade sign-off (clocks, port skew)
    * - F3
      - With the first leaves the alignment group spread over 115.6 ps at SS and the control group over
        106.6 ps, against 80 ps within each group; a separate group for the 50 registers was not in the plan
        and spread over 80.1 ps itself.
      - moderate
-     - No group of their own: the capture registers stay in their gate's or the control group, a tree level
-       ahead of it.
+     - No group of their own: the capture registers stay in their gate's or the control group, within 20 ps
+       of it (alignment 237 to 257 ps at SS, control 264 to 269 ps).
      - clock-tree check
    * - F4
      - The three leaves were moved onto the alignment gate's output after the region was padded, so the gate
