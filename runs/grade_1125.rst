@@ -205,6 +205,25 @@ The equalizer inputs hold +5.5 ps (eq_raw1) to +11.8 ps of setup and +12.4 ps or
 than in 1.2. sec_gate keeps +2.8 ps of setup against 1.2's +9.9 ps, and the control group's worst path
 (``u_ctrl.stats_ctx``) keeps +9.0 ps against 171 ps.
 
+Spare cells
+-----------
+
+``flow/spares.tcl`` places one cluster in each region and in the control group after global placement, at
+the mean place of the group's registers, found by query from each gate's output net and from the control
+group's registers on the multiplexer's net. Each cluster holds ten INVx2, ten NAND2x1, ten NOR2x1, six
+AOI21x1, six OAI21x1, four AOI22x1, four OAI22x1, four AO22x1 (the library has no mux cell), eight BUFx2 and
+six DFFHQNx1, all LVT, with every input on a TIELOx1 shared by four cells and every output open: 476 spare
+cells and 119 tie cells, 0.9% of the 55,598 placed cells. Detailed placement then legalizes them near the
+middle (``runs/grade_1125_spares.csv``, by ``make grade-spares``). The gates and ties are dont_touch; the
+flops are not, since the tree builder must clock them.
+
+The spare flops are plain DFFHQNx1, not scan flops, so no chain changes: the scan check counts the scan
+flops of the netlist against the chains, and the 42 spare flops and the 22 synchronizer stages are the
+netlist's only other flops. Each spare flop takes its group's clock, the region's gate output or the control
+group's clock, so in shift mode it takes scan_clk and holds its tied-low input. The gating share counts them
+as clk_ch flops: the 36 in the regions behind the gates and the 6 in the control group outside them (95.6%
+of 7,253). Sign-off's equivalence proof passed with them, since they drive nothing.
+
 Not checked
 -----------
 
