@@ -46,6 +46,10 @@ grade 10               007d9a5   detailed route, final   +1.6       0          +
 grade ECO              007d9a5   ECO, detailed route     -7.2       -11.1      +10.9     n/a       0      55,598  59.9% util
 grade sign-off 3       007d9a5   whole sign-off, record  +2.6       0          +6.5      0         0      55,598  59.9% util
 grade sign-off 4       8e4f6aa   whole sign-off, PASS    +2.6       0          +6.5      0         0      55,598  59.9% util
+release 2.0, 1.0 part  95c5116   --release, PASS         +6.7       0          +2.2      15        0      52,417  57.7% util
+release 2.0, ECO 1     95c5116   --release, PASS         +6.7       0          +2.3      n/a       0      52,431  57.7% util
+release 2.0, ECO 2     95c5116   --release, PASS         +8.1       0          +6.3      n/a       0      52,481  57.7% util
+release 2.0, grade     95c5116   --release, PASS         +2.6       0          +6.5      0         0      55,598  59.9% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -69,8 +73,8 @@ record                             decided
 ``signoff_pass.rst``               the routed block signed off, with the block checks
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
-``release.rst``                    releases 1.2, 1.1 and 1.0: make signoff and signoff --release in a
-                                   clean clone
+``release.rst``                    releases 2.0, 1.2, 1.1 and 1.0: make signoff and signoff --release
+                                   in a clean clone
 ``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
 ``eco2.rst``                       ECO 2: the gradient array takes each step once, and the port delay
                                    cells change flavour, on 1.1's routed database

@@ -227,8 +227,9 @@ of 7,253). Sign-off's equivalence proof passed with them, since they drive nothi
 Not checked
 -----------
 
-* The grade has not yet been rebuilt and signed off from a clean clone, and ``signoff run --release`` has not
-  run on it; release 2.0 waits for both.
+* The release run (``runs/release.rst``) rebuilt the grade from a clean clone of commit 95c5116 to the same
+  DEFs and signed it off under the release bars; a second ``signoff run --release`` apart from ``make
+  signoff`` was not made.
 * The hand-off views of the grade were built and read back in the work tree (``runs/handoff.rst``), not in a
   clean clone.
 * Idle power rose from 5.4% to 7.9%, most of it the leakage of the 1,081 SLVT chain buffers (the region

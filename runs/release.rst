@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.125 GHz grade. The release run was made on commit 95c5116, in a fresh clone with an
+empty build folder and THREADS = 8; the commits after it change run records and documents only. ``make
+signoff`` ran with ``SIGNOFF_FLAGS=--release``, so each of the four whole sign-offs was held to the release
+bars, with nothing on a pending list, and a separate ``signoff run --release`` of the same layouts was not
+repeated. It rebuilt 1.0's layout and signed it off with its block checks, then ECO 1 and ECO 2, each with its
+sign-off and checks, then the grade: its flow from synthesis, sign-off's parasitics of its routed layout, the
+port plan, the closing ECO, its sign-off, block checks, pins against 1.2's, regional clocks, region report
+and path classes. To save time the grade's layout (``make grade-eco``) was built in the same clone beside
+the 1.x sign-offs, in 12.8 minutes, and ``make signoff`` found it up to date. The run took 105.7 minutes and
+ended with exit 0.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   eco: 120 cells change flavour
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  slack        36 of 36 items passed, 286 s
+   PASS  drc          3 of 3 items passed, 870 s
+   PASS  power        5 of 5 items passed, 890 s
+   PASS  clocks       13 of 13 items passed, 969 s
+   PASS  ir           2 of 2 items passed, 975 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   scan_shift: passed, 16 chains shift 7449 flops, lengths 480 480 480 480 481 480 480 480 480 481 480 480 480 480 481 246
+   gating_share: passed, 95.6 % of 7253 clk_ch flops behind the regional gates (limit 90 %)
+   vt_mix: passed, SLVT 17.0 % of 55598 placed cells (limit 28 %)
+   utilization: passed, 56.9 % of the core (target 54 %, window 52 to 58 %)
+   idle_power: passed, standard cells idle 2.794 mW, full load 35.509 mW, 7.9 % (limit 18 %)
+   pins: passed, same die, and every pin on the same layer, shape and place
+   every internal path holds at least +6 ps
+
+The block checks of 1.0's, 1.1's and 1.2's layouts passed with release 1.2's lines, and the regional clocks
+passed on 1.2's RTL, synthesis and routed netlist and on the grade's routed netlist. The four record checks
+found every figure of ``runs/signoff.csv`` again. The DEFs of 1.0, ECO 1 and ECO 2 are the same files as
+those of release 1.2's run, and the grade's routed and closing-ECO DEFs are the same files as those of the work tree's
+run (``runs/grade_1125.rst``).
+
+The CI run (``.ci/run``, empty HOME) passed on a fresh clone of commit 5540cb3 in 16.5 minutes beside a
+sign-off run, with the grade's flow through global placement, its equivalence proof (EQUIVALENT) and
+``signoff run --early`` on the grade's configuration.
+
 Release 1.2
 -----------
 
