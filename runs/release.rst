@@ -48,8 +48,10 @@ those of release 1.2's run, and the grade's routed and closing-ECO DEFs are the 
 run (``runs/grade_1125.rst``).
 
 The CI run (``.ci/run``, empty HOME) passed on a fresh clone of commit 5540cb3 in 16.5 minutes beside a
-sign-off run, with the grade's flow through global placement, its equivalence proof (EQUIVALENT) and
-``signoff run --early`` on the grade's configuration.
+sign-off run, and on a fresh clone of commit 30fe64a, whose code is that of the release commit, in 10.3
+minutes on an idle machine: the model tests of all three releases, sign-off's RTL checks of 1.0's and 1.2's
+sources, and the grade's flow through global placement, its equivalence proof (EQUIVALENT) and ``signoff run
+--early`` on the grade's configuration.
 
 Release 1.2
 -----------
