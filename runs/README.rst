@@ -73,8 +73,9 @@ record                             decided
 ``signoff_pass.rst``               the routed block signed off, with the block checks
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
-``release.rst``                    releases 2.0, 1.2, 1.1 and 1.0: make signoff and signoff --release
-                                   in a clean clone
+``release.rst``                    releases 2.0, 1.2, 1.1 and 1.0: their contents, make signoff and
+                                   signoff --release in a clean clone, what each closed, and the
+                                   items open at release 2.0
 ``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
 ``eco2.rst``                       ECO 2: the gradient array takes each step once, and the port delay
                                    cells change flavour, on 1.1's routed database

@@ -4,16 +4,20 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 adds the 1.125 GHz grade. The release run was made on commit 95c5116, in a fresh clone with an
-empty build folder and THREADS = 8; the commits after it change run records and documents only. ``make
-signoff`` ran with ``SIGNOFF_FLAGS=--release``, so each of the four whole sign-offs was held to the release
-bars, with nothing on a pending list, and a separate ``signoff run --release`` of the same layouts was not
-repeated. It rebuilt 1.0's layout and signed it off with its block checks, then ECO 1 and ECO 2, each with its
-sign-off and checks, then the grade: its flow from synthesis, sign-off's parasitics of its routed layout, the
-port plan, the closing ECO, its sign-off, block checks, pins against 1.2's, regional clocks, region report
-and path classes. To save time the grade's layout (``make grade-eco``) was built in the same clone beside
-the 1.x sign-offs, in 12.8 minutes, and ``make signoff`` found it up to date. The run took 105.7 minutes and
-ended with exit 0.
+Release 2.0 adds the 1.125 GHz grade: its constraints, the flow's new steps (spare clusters, capture
+registers at their pins, capture leaves, chain and clock settings by stage, the closing ECO with its chain
+step), its sign-off configuration and record, the pins check, the grade's records and hand-off, and CI on the
+grade's flow. 1.x's files still build 1.x exactly.
+
+The release run was made on commit 95c5116, in a fresh clone with an empty build folder and THREADS = 8, and
+the commits after it change run records and documents only. ``make signoff`` ran with
+``SIGNOFF_FLAGS=--release``, so each of the four whole sign-offs was held to the release bars, with nothing on
+a pending list, and a separate ``signoff run --release`` of the same layouts was not repeated. It rebuilt
+1.0's layout and signed it off with its block checks, then ECO 1 and ECO 2, each with its sign-off and checks,
+then the grade: its flow from synthesis, sign-off's parasitics of its routed layout, the port plan, the
+closing ECO, its sign-off, block checks, pins against 1.2's, regional clocks, region report and path classes.
+To save time the grade's layout (``make grade-eco``) was built in the same clone beside the 1.x sign-offs, in
+12.8 minutes, and ``make signoff`` found it up to date. The run took 105.7 minutes and ended with exit 0.
 
 .. code-block:: text
 
@@ -53,8 +57,80 @@ minutes on an idle machine: the model tests of all three releases, sign-off's RT
 sources, and the grade's flow through global placement, its equivalence proof (EQUIVALENT) and ``signoff run
 --early`` on the grade's configuration.
 
+Closed in 2.0
+~~~~~~~~~~~~~
+
+The grade's figures are those of sign-off 4 (commit 8e4f6aa) and ``make grade-checks`` on the same layout
+(``runs/grade_1125.rst``).
+
+* Synthesis, placement, clock trees, routing and a closing ECO at 889 ps in 1.2's outline, with every pin
+  on 1.2's place, layer and order (``checks/pins.py``, shown failing on a moved pin in
+  ``runs/own_checks.rst``), and every functional flop scanned, u_ctrl.grad_fresh included. No RTL change was
+  needed.
+* The equalizer and sector inputs lose 52 ps at 889 ps and were 44 ps short with 1.2's clocking. They close
+  by the design of their capture registers (at their pins, SLVT flops, leaves of their own), SLVT hold
+  chains and clock trees, and a closing ECO that sets each chain on sign-off's parasitics. The review of the
+  plan is ``doc/design_review.rst``, rows F1 to F6.
+* 476 spare cells (inverters, NAND2, NOR2, AOI, OAI, AO22 as the mux, buffers and plain flops) sit in one
+  cluster at the middle of each region and of the control group, tied low through 119 tie cells and
+  listed in ``runs/grade_1125_spares.csv``. The spare flops take their group's clock, hold their tied
+  input in test and are on no chain. They count in the gating share, 36 behind the gates and 6 in the
+  control group.
+* ``make handoff`` writes the grade's views beside 1.2's, and ``make ci`` runs the grade's flow through
+  global placement, its equivalence proof and ``signoff run --early``.
+
+Open at release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+None of these items fails a check. The 1.2 figures come from ECO 2's whole sign-off (commit 94bdef2, records
+of commit 3f7c800) and the grade's from sign-off 4 (commit 8e4f6aa) on the closing ECO of commit 007d9a5.
+
+* Release 2.0's ``--release`` verdicts come from ``make signoff`` run with ``SIGNOFF_FLAGS=--release``. A
+  second, separate ``signoff run --release`` of the same layouts was not made.
+* Both grades: the raw-sample history of the gradient array still shifts at each array edge while the
+  regions are closed, so after an update that ran with the regions closed the equalizer gradients of the
+  held steps are not specified (review row G8, as in 1.1). The ``grad`` run therefore adapts the target
+  only. A hold enable on the history registers was found and not applied. It cannot be made in metal
+  only, because a hold enable on the 352 history registers needs far more cells than the grade's spare
+  cells hold (476 in seven clusters, 42 of them flops), so it needs new base layers.
+* Both grades: a sector end that waits with both the update's and the array's clocks stopped waits for the
+  next strobe, COEF_READ or window (review row G11). The enable fix was not applied.
+* 1.2: the equalizer inputs keep thin margins, setup +8.1 ps at SS (eq_raw1) and shift hold +6.5 ps
+  (eq_raw0) at FF. Their delay cells cannot give up hold without taking setup below zero or the reverse
+  (``runs/eco2.rst``).
+* Grade: sec_gate keeps +2.6 ps of setup at SS (1.2: +9.9 ps) and +6.5 ps of shift hold, and the control
+  group's worst path +9.0 ps (1.2: +171 ps). The flow's own extraction reads sec_gate's setup at -7.2 ps,
+  so the closing ECO's figures rest on sign-off's.
+* Grade: idle power is 7.9% (1.2: 5.4%), most of the rise the leakage of the 1,081 SLVT chain buffers.
+  The closing ECO's hold repair padded 608 endpoints that already held with 661 buffers, which stay. The
+  capture leaves arrive within 20 ps of their group, not a tree level ahead, since the tree builder places
+  each root as one of its leaves. No metal-only change has been tried with the spare cells.
+* 1.2: ``u_ctrl.grad_fresh`` is on no scan chain. It is set from two scanned registers in every cycle and
+  observed through two others (``runs/eco2.rst``). The grade scans it.
+* The regional clock check does not run in sign-off's gatesim, whose bench cannot carry probes inside the
+  design, and it does not test the update term of the gradient array's rule alone. The reset and
+  FLAGS_CLEAR sweeps run at one phase with the regions closed, and the overrun and mismatch flags are not
+  swept across FLAGS_CLEAR. The interface's bound of 10 cycles for a command with the regions closed is
+  loose (9 measured).
+* ECO 2 was planned with every resized cell under the frozen table's except. Sign-off's frozen check
+  counts a flavour change as no change of placement and fails on an except name that matches no change,
+  so the 211 cells are bounded by the goal on resized cells instead.
+* Sign-off's extraction gives the wide trunk spine about 2.5 times the resistance that the flow's gives
+  it, so the gates lie about 25 ps apart in sign-off's parasitics and 8 ps in the flow's.
+* Signals route on M2 to M7, and M1 only reaches the cell pins, since routing on M1 left corner-spacing
+  markers that the router could not clear. The global route of 1.0 leaves 15 tracks of overflow, which
+  the detailed router clears.
+* For ports whose path is not the worst at its register, the timing views read up to 44 ps lower than
+  sign-off (pessimistic). The region report counts cells that feed several groups with the group of most
+  of their loads.
+
 Release 1.2
 -----------
+
+Release 1.2 adds ECO 2: its patches in ``eco/eco2/``, the delay-cell plan and the ECO stage on 1.1's routed
+database, its sign-off configuration and records, the regional clock check, the bench's new runs and sweeps,
+and the hand-off of ECO 2's layout with views of both modes. Its documents describe 1.2 and keep 1.1's
+behaviour as a note.
 
 The release runs were made on commit 858ed66, in a fresh clone with an empty build folder and THREADS = 8,
 and the commits after it change the run records, documents and tools notes only. ``make signoff`` rebuilt
@@ -153,8 +229,31 @@ three releases, sign-off's lock, design, bench, coverage and mutant checks for 1
 patched copy, the flow to global placement with its checks, the equivalence proof and ``signoff run
 --early``.
 
+Closed in 1.2
+~~~~~~~~~~~~~
+
+The 1.2 figures are those of ECO 2's whole sign-off and its path classes (commit 94bdef2), and the 1.1
+figures those of ``runs/eco2.rst``.
+
+* The gradient array takes a step, and flags an overrun, only for a step that the extractor made and that
+  the array's clock has not yet passed, and its clock follows the update's while a sector end waits. The
+  ``grad`` run fails on 1.1 and passes on 1.2. The review of the fix is ``doc/design_review.rst``, rows G1
+  to G12.
+* The detector inputs hold +149.7 ps of setup at SS (1.1: +6.7) and +12.7 ps (func) and +10.2 ps (shift) of
+  hold at FF. sec_gate's shift hold is +6.3 ps (1.1: +2.3) and sec_strobe's +7.4 ps (1.1: +4.9).
+* The regional clock check (``make region_clocks``) judges each of the six regional gates against its rule
+  in every cycle of five bench runs, on the RTL and on the synthesized and routed netlists. It catches the
+  statistics gate's test enable stuck at 1. The bench sweeps a clk_ch reset across a STATS_CLEAR (review row
+  E7) and a missed strobe across a FLAGS_CLEAR, reads every context after the held run's reset, and plays
+  gaps of 1 to 3 cycles, which the specification now states. Mutants are 30 of 30 and 20 of 20.
+* The hand-off has timing views of the shift mode as well as the functional one, at each corner in a
+  session of its own.
+
 Release 1.1
 -----------
+
+Release 1.1 adds ECO 1: the patches in ``eco/``, the ECO stage, its sign-off configuration and records,
+and the hand-off of the ECO's layout. Its documents describe 1.1 and keep 1.0's behaviour as a note.
 
 The release runs were made on commit 8e13ec3, in a fresh clone with an empty build folder and THREADS =
 8, and the commit that adds this record changes the run records and documents only. ``make signoff``
@@ -238,8 +337,19 @@ design, bench, coverage and mutant checks for 1.0's sources and for ECO 1's patc
 global placement with its checks, the equivalence proof (EQUIVALENT) and ``signoff run --early``. It
 passed again on a fresh clone of the record commit 440322e in 725 s.
 
+Closed in 1.1
+~~~~~~~~~~~~~
+
+Every in-sector statistics event counts once, a statistics command issued while the regions are closed
+completes within 10 clk_ch cycles of its synchronized request, and a clk_ch reset no longer loses counted
+events (``runs/eco1.rst``, review rows E1 to E9).
+
 Release 1.0
 -----------
+
+Release 1.0 holds the full-size RTL with its testbench and reference model, the constraints of both
+modes, the flow from synthesis to GDS, the sign-off configuration with the locked limits, the block checks
+and reports, and the documents. Its layout is built by ``make finish`` from the RTL of commit 0d787b6.
 
 The release runs were made on commit f3241bb, and commit fb18321 adds this record, changing the run
 records and the README only. A tag ``v1.0`` was set on fb18321 in the working repository; the commits are

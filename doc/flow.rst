@@ -1,0 +1,115 @@
+Flow and build folders
+======================
+
+The block is built by make from the repository's root, and every result goes under ``build/``. The 1.0
+flow runs from synthesis to GDS in ``build/flow``. The later releases start from a routed database of
+an earlier one, and the 1.125 GHz grade runs the 1.0 stages again in a folder of its own. The tools that
+run each step are listed in ``tools/README.rst``.
+
+Releases in the build
+---------------------
+
+Each ECO is a stage on the routed database of the release before it. Its RTL and test changes are
+patches in ``eco/eco1/`` and ``eco/eco2/``, which make applies to a copy of the sources. The cones of the
+changed registers are taken from the synthesis of the patched RTL and go into the routed layout with every
+standing cell locked. ``make`` still rebuilds 1.0 and 1.1, and each release keeps its own sign-off
+configuration. 1.2 is signed off with the same locked limits as 1.0 and 1.1 and with a frozen table
+against 1.1's routed layout. The grade is built anew from the synthesis of 1.2's patched sources at an
+889 ps clk_ch (``flow/grade_1125.mk``) and has locked limits of its own.
+
+=======  ====================  ===========================================  ================================
+release  make target           layout in ``build/``                         sign-off configuration
+=======  ====================  ===========================================  ================================
+1.0      ``make finish``       ``flow/final.gds``                           ``signoff/dugong_tae.toml``
+1.1      ``make eco1``         ``eco1/flow/final.gds``                      ``signoff/dugong_tae_eco1.toml``
+1.2      ``make eco2``         ``eco2/flow/final.gds``                      ``signoff/dugong_tae_eco2.toml``
+2.0      ``make grade-eco``    ``grade_1125/flow/eco_final.gds``            ``signoff/dugong_tae_1125.toml``
+=======  ====================  ===========================================  ================================
+
+The limits are ``signoff/dugong_tae.limits.toml`` for 1.x and ``signoff/dugong_tae_1125.limits.toml`` for
+the grade. Sign-off of each configuration writes to ``build/signoff/`` under the configuration's name.
+
+Targets
+-------
+
+==========================  ==============================================================================
+target                      result in ``build/``
+==========================  ==============================================================================
+``make ci``                 the test command: the model tests of all three releases, ``make bench``,
+                            ``make eco2-bench``, then ``make grade-ci-flow``, ``make grade-equivalence``
+                            and ``make grade-early``
+``make model-test``         the reference model's tests
+``make bench``              ``signoff`` on the 1.0 sources (lock, design, bench, coverage, mutants),
+                            ``signoff_bench/``
+``make synth``              ``flow/1_synth.v``
+``make place``              floorplan, scan stitching and placement, ``flow/3_3_place_dp.odb``
+``make ci-flow``            the flow through global placement, with its checks in both modes and the
+                            floorplan check
+``make early``              ``signoff run --early`` on the globally placed DEF, ``signoff_early/``
+``make cts``                clock trees, ``flow/4_1_cts.odb``, then repair, ``flow/4_cts.odb``
+``make route``              global and detailed route, ``flow/5_route.odb``
+``make finish``             fill, ``flow/final.def``, ``flow/final.v``, ``flow/final.gds``
+``make eco``                repairs on the routed design, ``flow/eco_final.gds``
+``make eco1-src``           ECO 1's patched sources, ``eco1/src``
+``make eco1-synth``         synthesis of ECO 1's patched RTL with the 1.0 script, ``eco1/flow/1_synth.v``
+``make eco1``               ECO 1 on 1.0's routed database, ``eco1/flow/eco1.odb`` and ``final.gds``
+``make eco1-equivalence``   proof of ECO 1's routed netlist against the patched RTL
+``make eco1-bench``         ``signoff`` on the patched sources (lock, design, bench, coverage, mutants)
+``make eco1-checks``        block checks, region report and path classes of ECO 1's layout
+``make eco1-signoff``       ECO 1's whole sign-off, then ``make eco1-checks``
+``make eco1-picture``       ``runs/eco1.png``, the cells around the ECO with its cells highlighted
+``make eco2-src``           ECO 2's patched sources (ECO 1's patches, then ECO 2's), ``eco2/src``
+``make eco2-synth``         synthesis of the 1.2 RTL with the 1.0 script, ``eco2/flow/1_synth.v``
+``make eco2-plan``          the flavours of the port paths' delay cells, ``eco2/flow/ports.tcl``
+``make eco2``               ECO 2 on 1.1's routed database, ``eco2/flow/eco2.odb`` and ``final.gds``
+``make eco2-equivalence``   proof of ECO 2's routed netlist against the 1.2 RTL
+``make eco2-bench``         ``signoff`` on the 1.2 sources (lock, design, bench, coverage, mutants)
+``make eco2-checks``        block checks, regional clocks, region report and path classes of ECO 2's
+                            layout
+``make eco2-signoff``       ECO 2's whole sign-off, then ``make eco2-checks``
+``make eco2-picture``       ``runs/eco2.png``, the cells around ECO 2 with its cells highlighted
+``make grade``              the 1.125 GHz grade from synthesis to GDS, ``grade_1125/flow/final.gds``
+``make grade-ci-flow``      the grade's flow through global placement, with the checks of ``make ci-flow``
+``make grade-early``        ``signoff run --early`` on the grade's placed DEF, ``signoff_early_1125/``
+``make grade-eco``          sign-off's parasitics of the grade's routed layout, the port plan and the
+                            closing ECO, ``grade_1125/flow/7_eco.odb`` and ``eco_final.gds``
+``make grade-equivalence``  proof of the grade's placed netlist against the 1.2 RTL
+``make grade-checks``       block checks, pins against 1.2's, regional clocks, region report and path
+                            classes of the grade's layout
+``make grade-signoff``      the closing ECO, the grade's whole sign-off, then ``make grade-checks``
+``make grade-spares``       ``runs/grade_1125_spares.csv``, the spare cells of the grade's layout
+``make grade-picture``      ``runs/grade_1125.png``
+``make handoff``            ``handoff/`` of release 1.2 and ``handoff_1125/`` of the grade: database, GDS,
+                            LEF, Liberty of both modes for SS, TT and FF, netlist, SPEF, SDC, trunk plan
+                            and region report
+``make handoff-check``      every hand-off view of both read back, ``handoff_check/handoff_check.txt`` and
+                            ``handoff_check_1125/``
+``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2 and the
+                            grade, each with its whole sign-off and checks (``SIGNOFF_FLAGS=--record`` or
+                            ``--release``)
+``make region-report``      latency, skew and power by region, ``report/regions.txt``
+``make path-classes``       worst slack of each path class in both modes, ``paths/``
+``make checks``             the block checks that sign-off does not make
+``make region_clocks``      each regional clock against its rule in five bench runs, on the RTL or a
+                            netlist
+``make check-demos``        each block check on a bad input, which it must fail
+``make equivalence``        proof of the placed netlist against the RTL
+``make pictures``           ``flow/floorplan.png`` and ``flow/place.png``, to which ``make finish`` adds
+                            ``flow/final.png``
+``make floorplan-picture``  ``doc/floorplan.png``
+``make layout-picture``     ``runs/layout.png``
+``make trunk-plan``         the generated tables of ``doc/trunk.rst``, from the region report
+==========================  ==============================================================================
+
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``, and ``--release`` holds every sign-off of ``make
+signoff`` to the release bars. The thread count is ``THREADS``.
+
+Parasitics read by the reports
+------------------------------
+
+The region report and the path classes read sign-off's parasitics from ``build/signoff/dugong_tae``, so
+they follow ``make signoff``. ``make eco1`` reads 1.0's parasitics from there too, and ``make eco2`` reads
+1.1's from ``build/signoff/dugong_tae_eco1``. The hand-off and ``make eco2-checks`` read 1.2's from
+``build/signoff/dugong_tae_eco2``. ``make grade-eco`` writes sign-off's parasitics of the grade's routed
+layout to ``build/signoff/dugong_tae_1125_routed`` and reads them. ``make grade-checks`` and the grade's
+hand-off read those of the grade's sign-off in ``build/signoff/dugong_tae_1125``.
