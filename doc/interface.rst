@@ -239,7 +239,16 @@ held steps meet it and set grad_overrun and their own sector starts no update.
 When an update runs after the regions close, the gradient array's clock runs with it while the extractor's
 output stands still, and the array's sample history fills with the raw samples of the step at the output.
 The equalizer gradients of the held steps taken when the next window opens are then not specified. Their
-target gradients, the steps taken, the weights and grad_overrun are as above.
+target gradients, the steps taken, the weights and grad_overrun are as above. This holds in both grades
+(review row G8). A metal-only change cannot remove it, because a hold enable on the 352 history registers
+needs far more cells than the grade's 476 spare cells in seven clusters (42 of them flops), so it needs new
+base layers.
+
+A sector whose end the gradient array registers at its last edge before the regions close (last in-sector
+det_valid in cycle F + A + 120) starts its update with the regions closed. The update completes, and a
+strobe 160 or more cycles after L loads its set. In release 2.0 and the 1.x releases this sector end waits
+with both clocks stopped until a strobe, a COEF_READ or the next window opens the update's region. A strobe
+that finds no complete shadow set there sets strobe_miss and loads nothing (review row G11).
 
 sec_gate low for one to three cycles between two windows does not close the regions. The tail counter
 counts down from A + 128 while sec_gate is low and reloads when it rises again, so the regions stay open

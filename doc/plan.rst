@@ -199,11 +199,16 @@ clock, and gives the array ``grad_new``. Only a new step is accumulated, and onl
 running update sets grad_overrun. The in-sector flags, the sector end and the sample history move on every
 edge of the array's clock.
 
-The array's region is open as align's, while the update runs, and at every edge at which the update's clock
-passes while a sector end waits in the array. An update that starts while the regions are closed, because a
-complete shadow set, a strobe or a COEF_READ keeps the update region open, therefore reads and clears every
-accumulator. A sector end that waits while neither region is open starts its update when one of them next
-opens.
+The array's region is open as align's, while the update runs, and while a sector end waits in the array.
+The update's region is open while a sector end waits as well, so a sector end that the array registers at
+its last edge before the regions close starts its update with the regions closed, without a strobe, a
+COEF_READ or the next window. An update that starts while the regions are closed reads and clears every
+accumulator.
+
+Release 2.0 and the 1.x releases open neither region for a waiting sector end. There the array's region
+opens only at an edge of the update's clock while a sector end waits, and such a sector end starts its
+update when a complete shadow set, a strobe, a COEF_READ or the next window opens the update's region. A
+strobe that finds no complete set then sets strobe_miss and loads nothing (review row G11).
 
 Release 1.1 took the step at the extractor's output at every edge of the array's clock. When an update ran
 on after the regions closed, the held step was flagged again at each of its edges, taken once more at the
@@ -302,10 +307,10 @@ surv        as align
 extract     as align
 stats       as align, for one edge after the extractor's last, while its pipeline holds an event, or a
             statistics request is pending
-grad        as align, while the update runs, or at an edge of the update's clock while a sector end
-            waits in the array
-update      as align, update running, shadow set complete and not yet taken, a strobe or load in
-            flight, or a coefficient request pending
+grad        as align, while the update runs, or while a sector end waits in the array (2.0 and 1.x:
+            at an edge of the update's clock while a sector end waits)
+update      as align, update running, a sector end waiting in the array (not in 2.0 and 1.x), shadow
+            set complete and not yet taken, a strobe or load in flight, or a coefficient request pending
 ==========  ==============================================================================
 
 A region's reset is an input of its enable, so its registers see the reset and at least one edge after it.
