@@ -82,9 +82,10 @@ SIGNOFF_BENCH ?= build/signoff_bench
 early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
-# continuous integration: the benches of 1.0 and 1.2, and the 1.125 GHz grade's flow through global placement,
-# its equivalence proof and early sign-off; the 1.x layouts are left to make signoff
-ci: model-test bench eco1-model-test eco2-model-test eco2-bench grade-ci-flow grade-equivalence grade-early
+# continuous integration: the benches of 1.0, 1.2 and 2.1, and the 1.125 GHz grade's flow through global
+# placement, its equivalence proof and early sign-off; the layouts are left to make signoff
+ci: model-test bench eco1-model-test eco2-model-test eco2-bench eco3-model-test eco3-bench grade-ci-flow grade-equivalence \
+	grade-early
 
 model-test:
 	python3 -m pytest -q model
@@ -158,6 +159,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) eco3-signoff || status=1; \
 	exit $$status
 
 clean-flow:
@@ -167,6 +169,7 @@ clean-flow:
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/grade_1125.mk
+include flow/eco3.mk
 include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk
