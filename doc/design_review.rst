@@ -541,3 +541,178 @@ padding. The grade's layout carries the fixes.
      - minor
      - The plan states 20 ps; det_tgt is watched in the path classes.
      - path classes (detector outputs)
+
+Review of ECO 3
+---------------
+
+The patch of ECO 3 (``eco/eco3/rtl.patch`` on the gate enables of the control group) and the spare plan in the run
+record of ECO 3 were worked against the Gradient array, Update, Sector strobe, Sector timing rules, Clocks and
+gating and Resets sections and the interface's registers, collisions and broken sector timing. A directed
+simulation of the whole block ran every case below on the 2.1 sources and, for comparison, on 2.0's, at 889 ps
+with random samples and decisions and the reset configuration. Each sector's shadow set was compared with the set
+that the same stimulus gives in a window 300 cycles longer, where the sector ends inside the tail. The twelve
+bench tests ran on both sources at the bench's own period, and on 2.1 with a monitor of the two changed enables.
+Scan shift was simulated on the RTL only. The netlist-level change was checked by evaluating the enable cones of
+the ECO's netlist and of 2.0's for every value of their registers, and by reading its scan connections. Timing was
+not run, so the timing row rests on the spare plan's estimates, and the equivalence run of the ECO was read, not
+repeated.
+
+In the cases below A is 64, F is the first cycle with sec_gate low, L the cycle of a sector's last in-sector
+det_valid and C the last cycle whose step the regions take before they close (F + A + 128), as in the review of
+the gradient-array fix. The change acts at L = F + A + 120, where the gradient array registers the sector end at
+its last edge before the close. With the sector timing rules kept, every sector end is registered while the
+regions are open, so the change has no effect there (U13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - No fault. A clk_ch reset alone with L = F + A + 120, rst_ch_n falling in cycles L + 3 to L + 12, L + 20 and
+       L + 36 to L + 38, held for 5 cycles and, at ten of these offsets, for 30. The reset came before the sector
+       end, while it waited, in mid-update and after the update. The update stopped or never started, a waiting
+       sector end was cleared without an update, every region closed once the reset ended, ch_ready returned, and
+       the next sector updated and its strobe loaded the same set at every offset. A sector end still in the
+       array's flag pipeline at the close (L = F + A + 121 and 122) was dropped by a reset at L + 50, as in 2.0.
+       The outcome holds.
+     - none
+     - none
+     - reset_ch, which never has a sector end waiting (U13)
+   * - U2
+     - No fault. An hclk reset alone, hresetn low for 3 hclk cycles from L - 10 to L + 30 with L = F + A + 120.
+       The update that starts by itself ran on clk_ch as without the reset, ch_ready returned after the push, and
+       the strobe at L + 160 loaded the same set. The outcome holds.
+     - none
+     - none
+     - reset_h, which never has a sector end waiting
+   * - U3
+     - A maintenance command that clk_ch has started is not cancelled when its request falls, although the
+       specification (Resets, hclk) says that a command still waiting in clk_ch when hresetn is asserted is
+       cancelled there, the interface's collisions say the same, and C4 gives it as a fix. A SHADOW_WRITE of
+       coefficient 0 was issued at L with L = F + A + 120 and hresetn asserted at L + 25. The synchronized request
+       rose at L + 27, the command waited behind the update that had started by itself from L + 29, the request
+       fell at L + 31, and the write landed as the update ended (shadow 341). It cleared the complete mark, so the
+       strobe at L + 160 set strobe_miss and loaded nothing. Only the executor's start state cancels on the
+       request, and an hclk request stays high for at least one hclk cycle, which always lets clk_ch start the
+       command. Release 2.0 gives the same outcome, with the update started by the command. The change adds one
+       more place, up to 28 cycles after the close, where a coefficient command waits.
+     - minor
+     - The specification (Resets) and the interface's collisions now state that a command whose request clk_ch
+       has seen runs to its end and acts, and that only its acknowledge is dropped, so software repeats a command
+       issued just before hresetn. Simulated for SHADOW_WRITE. A statistics command waits in the same executor
+       state, so the same is expected of a clear. The design needs no change.
+     - none. reset_h issues only a STATS_READ before hresetn.
+   * - U4
+     - No fault. Scan shift with test_mode and scan_en high and no reset: each of the six gates passed all 20
+       scan_clk edges with both enable registers unknown, on 2.1 and on 2.0. In the ECO's netlist the scan enables
+       of ``u_cg_update.en_q``, ``u_cg_grad.en_q`` and both gates come from scan_en through an even number of
+       inverters, so in shift the new term reaches no register and no gate. The spare's second input is
+       ``net11084``, the scan path from ``u_grad.sector_end`` into ``u_ctrl.stats_op_clear/SI``, which keeps its
+       order and gains one load. In capture the enables are those of U12. The outcome holds.
+     - none
+     - none
+     - the scan shift check on the 2.1 layout (not run in this review)
+   * - U5
+     - No fault. A strobe meeting the update that starts by itself, with L = F + A + 120 and no complete set. A
+       strobe sampled in cycles L to L + 35 loaded nothing and set strobe_miss, before the update because the set
+       was incomplete and after its start because the update ran. A strobe at L + 7 or L + 8 opened the update's
+       gate one cycle early, and the update started one edge sooner. From L + 36 a strobe loaded the new set, and
+       the strobe at L + 160 then found it taken. Each update read all 24 accumulators once and left them clear,
+       and its set equalled that of the longer window (8 seeds, L = F + A + 118 to 120). Release 2.0 loaded
+       nothing at L + 160 and set strobe_miss, as G11 found. The outcome holds.
+     - none
+     - none
+     - the G9 and G10 sweep being added to the 2.1 bench
+   * - U6
+     - No fault. A COEF_READ of coefficient 0 whose request reached clk_ch from L - 13 to L + 46, with
+       L = F + A + 120. Requests up to L + 5 completed by L + 11 with the old shadow (0), and the update then
+       started at L + 10 or L + 11. Requests from L + 19 returned the new shadow (-213), and those that met the
+       update were answered at L + 41, after it had ended. No read saw a partly written set, and the strobe at
+       L + 160 loaded the set. The outcome holds.
+     - none
+     - none
+     - the G9 and G10 sweep being added to the 2.1 bench
+   * - U7
+     - No fault. STATS_READ and STATS_CLEAR whose requests reached clk_ch from L - 4 to L + 217, across the update
+       that starts by itself. With the regions closed the acknowledge rose 9 edges after the synchronized request,
+       during the update as well as long after it, as the interface states, and 8 edges after it while the regions
+       were still open. The statistics enable reads none of the changed terms. The outcome holds.
+     - none
+     - none
+     - held (commands with the regions closed), which never has an update running
+   * - U8
+     - The interface's broken sector timing gives in-sector steps in cycles L + 5 to L + 30 as meeting the update,
+       and later steps as accumulating for the next sector. For L = F + A + 120 the update that starts by itself
+       reads the accumulators from one cycle later. With sec_gate rising again at L + 9, L + 10 or L + 12, a
+       single in-sector step in cycle L + 31 met it, set grad_overrun and added nothing, where a step in L + 32
+       was taken for the next sector. Release 2.0 gives the same with a window at L + 9, and a later range with a
+       later window, since that window starts its waiting update.
+     - minor
+     - The interface's paragraph on a sector that ends at F + A + 120 now states that its update meets the steps
+       of cycles L + 5 to L + 31.
+     - none. gaps ends no sector at F + A + 120.
+   * - U9
+     - The interface's paragraph on a close with the step of cycle C - 4 one to four cycles after L still gives
+       2.0's rule, that the update starts with the regions closed if a complete shadow set, a strobe or a
+       coefficient request keeps the update region open, and otherwise when the next window opens. With
+       C - 4 = L + 4 (L = F + A + 120) release 2.1 starts it by itself, as its own paragraph says. With
+       C - 4 = L + 1 to L + 3 (L = F + A + 121 to 123) the sector end is still in the array's flag pipeline, which
+       only the array's clock moves. A SHADOW_COMMIT before the close, a strobe or a COEF_READ at L + 20 then left
+       the update to the next window (L + 403 to L + 405, window at L + 400) in both releases, as G10 found.
+     - minor
+     - The paragraph now refers the close at C - 4 = L + 4 to 2.1's paragraph and states that for L + 1 to
+       L + 3 the update starts when the next window opens, whatever keeps the update region open.
+     - none
+   * - U10
+     - No fault. Idle power of the regions that now open while a sector end waits. The sector end is a pulse of
+       one edge of the array's own clock, since the stage before it is cleared at the same edge, so the first
+       array edge that the new term opens clears it and it cannot hold either region open. In every run of 2.1 it
+       stood for at most two clk_ch edges, where 2.0 kept it until the strobe (293 edges). With L = F + A + 120
+       the array's region stayed open 28 cycles after the close (2 waiting and 26 for the update), against 8 for a
+       sector that ends inside the tail. The update's region then stays open with the complete set until a strobe
+       takes it, as for every sector since 1.x (4,993 closed cycles with a strobe at L + 5,000, against 4,974 for
+       L = F + A + 100), and it stays open with no strobe, which the region table has always allowed. Release 2.0
+       opened neither region there, but after the strobe that missed it kept the update's region open until the
+       next strobe. With the rules kept the enables equal 2.0's, so the workload's idle window does not change.
+     - none
+     - none
+     - idle_power, whose workload window does not reach the change (U13)
+   * - U11
+     - No fault in the estimates. The spare plan's table (sign-off's slack of 2.0 plus the change of two placement
+       estimates) takes setup at SS from 220.9 to 108.8 ps at ``u_cg_update.en_q/D`` and from 159.4 to 45.8 ps at
+       ``u_cg_grad.en_q/D``, for 25 um of wire from the AND4 to the spare and as much back. Hold at FF rises from
+       141.9 to 188.7 ps (139.9 to 186.7 ps in shift) at ``u_cg_update.en_q/D``, stays at 160.1 ps at
+       ``u_cg_grad.en_q/D``, and rises from 24.7 to 35.1 ps in shift at ``u_ctrl.stats_op_clear/SI``, whose scan
+       net gains the spare's load. The new path from ``u_grad.sector_end`` through the hold buffer only adds
+       delay, which helps hold. The smallest margin, 45.8 ps, rests on the difference of the estimates, because
+       the spare plan's own placement estimate gives -36.7 ps there after the edit (76.9 ps before, where sign-off
+       gives 159.4 ps).
+     - none
+     - none
+     - the sign-off of 2.1 on its routed layout (not run in this review)
+   * - U12
+     - No fault. The spare plan's change, INV(AO22(AND4, ~sector_end, 0, 0)) into ``u_cg_update.en_q`` and into
+       the array's AO21, was evaluated on the ECO's netlist for all 2,048 values of the eleven registers that feed
+       the two enable registers. Both enables equal those of the 2.1 RTL, region resets included, and the same
+       evaluation gives 2.0's enables on 2.0's netlist. The two netlists differ only where a sector end waits and
+       no term of 2.0's update enable is set. The enable registers have no reset of their own, and the region
+       resets open both enables in both releases. The equivalence run of ECO 3 reports EQUIVALENT with scan_en and
+       test_mode at 0. The outcome holds.
+     - none
+     - none
+     - the equivalence run of ECO 3 (``make eco3-equivalence``)
+   * - U13
+     - The bench cannot tell 2.1 from 2.0. A monitor on the twelve bench tests (workload, reset_ch, reset_h,
+       reset_short, stats_rmw, gaps, idle_ahb, lead, settings, limits, held and grad) found 2.1's enables equal to
+       2.0's at every edge and no update that started with the regions closed, and every test passes on both. A
+       mutant that reverts the patch therefore survives, and G11's strobe_miss goes unseen, as in E9.
+     - minor
+     - The G9 and G10 sweep being added to the 2.1 bench must end sectors at L = F + A + 120 with no complete set
+       and check that the strobe at L + 160 loads and sets no strobe_miss. It should also carry the reset,
+       hresetn, COEF_READ and statistics cases above.
+     - the G9 and G10 sweep (not yet in the bench)

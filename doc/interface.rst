@@ -178,8 +178,10 @@ maintenance command pending when rst_ch_n falls     completes with maint_aborted
                                                     its slot may have cleared its entry (see below), and every
                                                     other command has no effect, so software repeats an
                                                     aborted clear
-maintenance command pending when hresetn falls      cancelled in clk_ch; hclk takes no acknowledge until clk_ch
-                                                    reports idle
+maintenance command pending when hresetn falls      never started if its request falls before clk_ch sees it.
+                                                    Otherwise it runs to its end and acts, and hclk takes no
+                                                    acknowledge until clk_ch reports idle, so software
+                                                    repeats the command
 configuration or register read during any reset     reads return the register file's values
 of clk_ch
 ==================================================  ================================================================
@@ -231,10 +233,11 @@ before R + 1 or after F + A + 128   the step counts nowhere and starts no update
 C is the last cycle whose step the regions take before they close, so the step of cycle C - 4 is at the
 extractor's output and those of cycles C - 3 to C wait in it.
 
-A close with the step of cycle C - 4 one to four cycles after a sector's last in-sector det_valid is not
-specified. The sector's update then starts while the regions are closed if a complete shadow set, a strobe
-or a coefficient request keeps the update region open, and otherwise when the next window opens, when the
-held steps meet it and set grad_overrun and their own sector starts no update.
+A close with the step of cycle C - 4 one to three cycles after a sector's last in-sector det_valid is not
+specified. The sector end is then still in the gradient array's flag pipeline, which only the array's clock
+moves, so the sector's update starts when the next window opens, whatever keeps the update region open. The
+held steps meet it there and set grad_overrun, and their own sector starts no update. A close four cycles
+after it is the case of a sector that ends at F + A + 120, below.
 
 When an update runs after the regions close, the gradient array's clock runs with it while the extractor's
 output stands still, and the array's sample history fills with the raw samples of the step at the output.
@@ -245,8 +248,9 @@ needs far more cells than the grade's 476 spare cells in seven clusters (42 of t
 base layers.
 
 A sector whose end the gradient array registers at its last edge before the regions close (last in-sector
-det_valid in cycle F + A + 120) starts its update with the regions closed. The update completes, and a
-strobe 160 or more cycles after L loads its set. In release 2.0 and the 1.x releases this sector end waits
+det_valid in cycle F + A + 120) starts its update with the regions closed. That update meets the in-sector
+steps of cycles L + 5 to L + 31, one cycle more than in general. It completes, and a strobe 160 or more
+cycles after L loads its set. In release 2.0 and the 1.x releases this sector end waits
 with both clocks stopped until a strobe, a COEF_READ or the next window opens the update's region. A strobe
 that finds no complete shadow set there sets strobe_miss and loads nothing (review row G11).
 

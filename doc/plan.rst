@@ -351,8 +351,9 @@ address-phase and hreadyout registers take it directly, so a transfer in the fir
 accepted. After hresetn the register file holds its reset values and STATUS.ch_ready is 0. The hclk end
 then resynchronizes: it waits until the clk_ch end reports every handshake idle (request seen low, no
 command in progress, acknowledges low) for 8 consecutive hclk cycles, pushes its whole configuration,
-and sets ch_ready. A maintenance command still waiting in clk_ch when hresetn is asserted is cancelled
-there when its request falls. The engine therefore never runs with a configuration other than the one
+and sets ch_ready. A maintenance command whose request falls before clk_ch has seen it is never started.
+One that clk_ch has seen runs to its end and acts, and only its acknowledge is dropped, so software
+repeats a command issued just before hresetn. The engine therefore never runs with a configuration other than the one
 that the register file shows, and an old acknowledge never answers a new request.
 
 Crossings
