@@ -3,8 +3,10 @@
 # driver would be counted into every arc, and each in a session of its own with one corner loaded. They
 # are timed on sign-off's parasitics, which the hand-off also carries, so that a top times the block as
 # sign-off did.
-# make handoff writes the views of release 1.2 (ECO 2's layout) into build/handoff and those of the 1.125 GHz
-# grade into build/handoff_1125, each with its trunk plan and region report; the two share outline and pins.
+# make handoff writes the views of release 1.2 (ECO 2's layout) into build/handoff, those of the 1.125 GHz
+# grade (release 2.0) into build/handoff_1125 and those of release 2.1 (ECO 3 on the grade) into
+# build/handoff_2_1, each with its trunk plan and region report; all three share outline and pins. 2.1's
+# views also carry its mask list against 2.0.
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(ECO2_FLOW)/eco2.odb
 HANDOFF_GDS ?= $(ECO2_FLOW)/final.gds
@@ -15,6 +17,9 @@ HANDOFF_SPEF_FF ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
 HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_REGIONS ?= build/report_eco2
 HANDOFF_DEF ?= $(ECO2_FLOW)/final.def
+# an earlier release's abstract, whose pins the views must keep, and the GDS that the mask list starts from
+HANDOFF_PINS_REFERENCE ?=
+HANDOFF_MASKS_FROM ?=
 
 # sign-off picks the register nearest the mean clock arrival in each corner's session and audits the
 # constraints at SS, so the hand-off constraints carry the registers picked at SS
@@ -22,17 +27,51 @@ HANDOFF_ARRIVAL_CORNER = SS
 
 .PHONY: handoff-check handoff-views handoff-views-check
 
+GRADE_GDS = $(GRADE_FLOW)/eco_final.gds
 GRADE_HANDOFF = HANDOFF=build/handoff_1125 HANDOFF_CHECK=build/handoff_check_1125 HANDOFF_DB=$(GRADE_FINAL_DB) \
-	HANDOFF_GDS=$(GRADE_FLOW)/eco_final.gds HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_1125 \
-	HANDOFF_DEF=$(GRADE_FLOW)/eco_final.def SDC_FUNC=$(GRADE_SDC_FUNC)
+	HANDOFF_GDS=$(GRADE_GDS) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_1125 \
+	HANDOFF_DEF=$(GRADE_FLOW)/eco_final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff/dugong_tae.lef
+
+# release 2.1, a metal-only ECO on the grade, with the grade's constraints; its database and sign-off
+# folder are set in flow/eco3.mk
+ECO3_GDS ?= $(ECO3_FLOW)/final.gds
+ECO3_DEF ?= $(ECO3_FLOW)/final.def
+ECO3_REGION_REPORT ?= build/report_eco3
+ECO3_HANDOFF_DIR ?= build/handoff_2_1
+ECO3_HANDOFF_CHECK ?= build/handoff_check_2_1
+ECO3_HANDOFF = HANDOFF=$(ECO3_HANDOFF_DIR) HANDOFF_CHECK=$(ECO3_HANDOFF_CHECK) HANDOFF_DB=$(ECO3_FINAL_DB) \
+	HANDOFF_GDS=$(ECO3_GDS) HANDOFF_SIGNOFF=$(ECO3_SIGNOFF_OUT) HANDOFF_REGIONS=$(ECO3_REGION_REPORT) \
+	HANDOFF_DEF=$(ECO3_DEF) SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
+	HANDOFF_MASKS_FROM=$(GRADE_GDS)
+
+.PHONY: handoff-eco3 handoff-eco3-check masks
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-views $(GRADE_HANDOFF)
+	$(MAKE) handoff-eco3
 
 handoff-check:
 	$(MAKE) handoff-views-check
 	$(MAKE) handoff-views-check $(GRADE_HANDOFF)
+	$(MAKE) handoff-eco3-check
+
+handoff-eco3:
+	$(MAKE) handoff-views $(ECO3_HANDOFF)
+
+handoff-eco3-check:
+	$(MAKE) handoff-views-check $(ECO3_HANDOFF)
+
+# the mask list: shapes in one file only on each GDS layer, and the instances; the committed list holds 2.1
+# against 2.0
+MASKS_FROM ?= $(GRADE_GDS)
+MASKS_TO ?= $(ECO3_GDS)
+MASKS_OUT ?= runs/eco3_masks.csv
+MASKS_RUN = $(PYTHON_EXE) report/masks.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	--macros "$(MACRO_MASTERS)"
+
+masks: report/masks.py
+	$(MASKS_RUN) $(MASKS_FROM) $(MASKS_TO) $(MASKS_OUT)
 
 handoff-views: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT) $(HANDOFF_SPEF_FF) \
 		flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_session.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -62,6 +101,7 @@ handoff-views: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT
 		$(HANDOFF_DEF) $(HANDOFF_REGIONS)/clock_latency.csv > $(HANDOFF)/trunk_plan.rst
 	$(PYTHON_EXE) report/trunk_plan.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) \
 		--latency $(HANDOFF_REGIONS)/clock_latency.csv --doc $(HANDOFF)/trunk_plan.rst
+	$(if $(HANDOFF_MASKS_FROM),$(MASKS_RUN) --command "make handoff" $(HANDOFF_MASKS_FROM) $(HANDOFF_GDS) $(HANDOFF)/masks.csv)
 
 # the views read back: abstract against GDS, the timing views against the netlist, both modes'
 # constraints in fresh sessions, and the port slacks of a top of each timing view against sign-off's in
@@ -83,4 +123,21 @@ handoff-views-check: flow/handoff_check.tcl flow/handoff_views.py flow/handoff_s
 		done; \
 	done
 	python3 flow/handoff_views.py check --views $(HANDOFF) --check $(HANDOFF_CHECK) \
-		--signoff-timing $(HANDOFF_SIGNOFF)/timing --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --modes func shift
+		--signoff-timing $(HANDOFF_SIGNOFF)/timing --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --modes func shift \
+		$(if $(HANDOFF_PINS_REFERENCE),--pins-reference $(HANDOFF_PINS_REFERENCE))
+	$(if $(HANDOFF_MASKS_FROM),$(MAKE) handoff-masks-check)
+
+# the mask list rebuilt from the hand-off's GDS must match the hand-off's list and the committed one, below
+# their first lines, which name the files; a metal-only release keeps every standard cell and macro
+.PHONY: handoff-masks-check
+
+handoff-masks-check:
+	mkdir -p $(HANDOFF_CHECK)
+	$(MASKS_RUN) --command "make handoff-check" --same-instances $(HANDOFF_MASKS_FROM) $(HANDOFF)/dugong_tae.gds \
+		$(HANDOFF_CHECK)/masks.csv
+	for list in $(HANDOFF)/masks.csv $(MASKS_OUT); do \
+		test -f $$list || { echo "masks: cannot compare, no $$list"; exit 1; }; \
+		cmp <(tail -n +2 $$list) <(tail -n +2 $(HANDOFF_CHECK)/masks.csv) > /dev/null \
+			|| { echo "masks: FAILED, $$list differs from the list of $(HANDOFF)/dugong_tae.gds"; exit 1; }; \
+		echo "masks: $$list matches the list of $(HANDOFF)/dugong_tae.gds"; \
+	done

@@ -174,6 +174,34 @@ def check_layout(lef_path, gds_path, lyt, ports, report):
     return faults
 
 
+def compare_pins(lef_path, reference_path, report):
+    _, size, pins = read_lef(lef_path)
+    _, reference_size, reference_pins = read_lef(reference_path)
+    faults = []
+    if not same(size, reference_size):
+        faults.append("size %s, the reference's %s" % (size, reference_size))
+    for name in sorted(set(reference_pins) - set(pins)):
+        faults.append("pin %s of the reference is missing" % name)
+    for name in sorted(set(pins) - set(reference_pins)):
+        faults.append("pin %s is not in the reference" % name)
+    equal = 0
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin, reference = pins[name], reference_pins[name]
+        shapes, reference_shapes = sorted(pin["shapes"]), sorted(reference["shapes"])
+        if pin["direction"] != reference["direction"]:
+            faults.append("pin %s is %s, in the reference %s" % (name, pin["direction"], reference["direction"]))
+        elif len(shapes) != len(reference_shapes) or not all(
+                layer == reference_layer and same(rect, reference_rect)
+                for (layer, rect), (reference_layer, reference_rect) in zip(shapes, reference_shapes)):
+            faults.append("pin %s has shapes %s, in the reference %s" % (name, shapes, reference_shapes))
+        else:
+            equal += 1
+
+    report.append("  %d of %d pins equal in direction, layer and shape to those of %s, %s size"
+                  % (equal, len(reference_pins), reference_path, "the same" if same(size, reference_size) else "another"))
+    return faults
+
+
 class Group:
     def __init__(self, kind, name, parent):
         self.kind, self.name, self.parent = kind, name, parent
@@ -369,6 +397,9 @@ def check(arguments):
     views = arguments.views
     for fault in check_layout(views + "/dugong_tae.lef", views + "/dugong_tae.gds", arguments.lyt, ports, report):
         faults.append("layout: " + fault)
+    if arguments.pins_reference:
+        for fault in compare_pins(views + "/dugong_tae.lef", arguments.pins_reference, report):
+            faults.append("pins: " + fault)
 
     report.append("")
     report.append("Timing views against the netlist")
@@ -438,6 +469,7 @@ if __name__ == "__main__":
     views.add_argument("--signoff-timing", required=True)
     views.add_argument("--lyt", required=True)
     views.add_argument("--modes", nargs="+", default=["func"])
+    views.add_argument("--pins-reference", help="an earlier release's abstract, whose pins this one must keep")
     views.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="from slow to fast")
     arguments = parser.parse_args()
     if arguments.command == "top":

@@ -179,3 +179,81 @@ size and all 455 of its PIN blocks equal to 1.2's, compared by script. Excerpt o
 Every interface of the grade lies within 2.2 ps of sign-off in both modes. As for 1.2, ports whose path is not
 the worst at their end are left out of the comparison; 35 of them read up to 36.6 ps lower in the view
 (hwrite hold at SS), which is pessimistic for the chip level. The 1.2 views read as in the section above.
+
+Release 2.1 and its mask list
+-----------------------------
+
+Release 2.1 is a metal-only ECO on the grade (ECO 3), so its views must keep 2.0's cells, places and pins.
+``make handoff`` writes them into ``build/handoff_2_1/`` with the same set of views as 2.0, from
+``ECO3_FINAL_DB``, ``ECO3_GDS`` and ``ECO3_DEF`` (``build/eco3/flow/final.{odb,gds,def}``), the parasitics in
+``ECO3_SIGNOFF_OUT`` (``build/signoff/dugong_tae_1125_eco3``), the region report in ``ECO3_REGION_REPORT``
+(``build/report_eco3``) and the grade's constraints. ``make handoff-eco3`` and ``make handoff-eco3-check``
+build and read back 2.1's views alone. The hand-off also carries ``masks.csv``, the mask list of 2.1
+against 2.0.
+
+``make handoff-check`` compares the abstract's PIN blocks in direction, layer and shape with those of an
+earlier release, 2.1's with 2.0's abstract and 2.0's with 1.2's. It then builds the mask list anew from the
+hand-off's GDS and requires it to match both the hand-off's list and the committed ``runs/eco3_masks.csv``
+below their first lines, which name the files. It fails if any standard cell or macro of 2.0 is missing or
+placed differently in 2.1.
+
+Mask list
+~~~~~~~~~
+
+``make masks`` compares two GDS files (``MASKS_FROM``, by default 2.0's ``eco_final.gds``, and ``MASKS_TO``,
+by default 2.1's ``final.gds``) and writes ``MASKS_OUT`` (``runs/eco3_masks.csv``) with ``report/masks.py``.
+Shapes are compared by exact geometry, with boxes and paths taken as polygons. A shape differs if it is in
+one file only, and a shape that moves counts once in each file. The top cells are compared shape by shape
+and instance by instance (master, place, orientation and array), and every other cell of the same name is
+compared the same way. The layer names come from the kit's layer map (``asap7.lyt``), then from its layer
+properties (``asap7.lyp``). Layers 31/0 and 32/0, which have no name in the kit, hold the DEF's six
+placement blockages and its detport region.
+
+==================  =====================================================================================
+column              meaning
+==================  =====================================================================================
+layer, name         GDS layer and datatype, and the kit's name for it
+from, to            shapes of the layer in each file with the hierarchy expanded, or instances of the
+                    group on the ``instances`` rows
+differing           shapes in one file only, the sum of the next three columns
+top_cell_shapes     shapes of the top cell itself (wires, pin shapes, labels)
+instance_shapes     shapes of the instances placed in one file only (standard cells, macros, vias)
+cell_layouts        shapes that differ inside cells of the same name
+==================  =====================================================================================
+
+The ``instances`` rows count the top cell's instances of standard cells, macros and vias, and under
+``differing`` those placed in one file only. A metal-only release has no differing standard cells or
+macros.
+
+Both test pairs ran in the work tree of commit 982f2fd, in 45 s each on one core and 0.8 GB:
+
+==========================================  ==============  ===================  ===================
+pair                                        layers differ   standard cells       vias
+                                                            in one file only     in one file only
+==========================================  ==============  ===================  ===================
+``eco_final.gds`` against itself            0 of 48         0                    0
+grade ``final.gds`` against ``eco_final``   28 of 48        4065                 4794
+==========================================  ==============  ===================  ===================
+
+The 4065 standard cells agree with a count of the two DEFs' components by master, place and orientation
+(1715 in the routed DEF only and 2350 in the closing ECO's only, which has 635 cells more). Every layer of
+the cells therefore differs, M1 and V0 included. Above M1, M2 to M6 and V1 to V5 differ, and M7 to M9, V6 to
+V8 and the pin shapes and labels on M4 to M9 do not. The macros are the same in both pairs.
+
+The 2.1 rules ran with 2.1's variables pointed at 2.0's database, GDS, DEF, sign-off and region report and
+the hand-off written to a scratch folder, at THREADS = 4, in the work trees of commits 982f2fd and 581288e.
+``make handoff-eco3`` took 93 and 111 s and wrote Liberty, SDC, abstract, netlist, trunk plan and region
+report equal byte for byte to ``build/handoff_1125``'s. ``make handoff-eco3-check`` took 81 and 92 s and
+passed, with a report equal to 2.0's but for this line:
+
+.. code-block:: text
+
+   455 of 455 pins equal in direction, layer and shape to those of build/handoff_1125/dugong_tae.lef, the same size
+
+``flow/handoff_views.py check`` on a copy of these views failed with one pin of the abstract moved by
+0.1 um and another made an output (``pins: pin det_best[0] has shapes ...`` and ``pins: pin det_best[1] is
+OUTPUT, in the reference INPUT``). ``make handoff-masks-check`` failed with the grade's routed GDS before
+its closing ECO given as 2.0 (``masks: FAILED, the standard cells or macros differ``), with a committed list
+of another pair, and with none. The same script on 2.0's views and check tables, with 1.2's abstract as
+the reference, gave 455 of 455 pins equal. The figures of 2.1's own hand-off are not recorded yet, since its
+layout and sign-off are not final.
