@@ -140,3 +140,12 @@ eco3-picture: $(ECO3_FLOW)/final.odb report/eco3_picture.tcl
 	PICTURE_DEF=$(ECO3_FLOW)/final.def PICTURE_PNG=runs/eco3.png PICTURE_NETS=$(ECO3_FLOW)/changed.txt \
 		PICTURE_CELLS=spare_control_ao22x1_0 PICTURE_RESOLUTION=0.03 \
 		$(PICTURE_RUN) report/eco3_picture.tcl > $(ECO3_FLOW)/logs/eco3_picture.log 2>&1
+
+# the new path on its own, on sign-off's parasitics of the ECO's layout
+.PHONY: eco3-path
+
+eco3-path: $(ECO3_FINAL_DB) report/eco3_path.tcl
+	PATH_DB=$(ECO3_FINAL_DB) PATH_SPEF_SS=$(ECO3_SIGNOFF_OUT)/parasitics/SS.spef PATH_SPEF_FF=$(ECO3_SIGNOFF_OUT)/parasitics/FF.spef \
+		PATH_OUT=$(ECO3_FLOW)/new_path.txt SDC_FUNC=$(GRADE_SDC_FUNC) \
+		$(PNR_RUN) -log $(ECO3_FLOW)/logs/new_path.log report/eco3_path.tcl > /dev/null
+	cat $(ECO3_FLOW)/new_path.txt
