@@ -58,7 +58,14 @@
      ],
      "inc": [],
      "data": [
-@@ -79,7 +79,7 @@
+@@ -74,12 +74,12 @@
+       "+test=lead",
+       "+test=settings",
+       "+test=limits",
+-      "+test=held",
+-      "+test=grad"
++      "+test=closed",
++      "+test=sweep"
      ]
    },
    "spec": "doc/plan.rst",
