@@ -41,8 +41,8 @@ WORKLOAD_PLUSARGS ?=
 IDLE_WINDOW ?= idle
 BUSY_WINDOW ?= busy
 # The regional clocks of the 1.2 sources from `make eco2-src`, or of a netlist with the same bench. The
-# release sets the gradient region's rule, which from 1.2 on also holds while a sector end waits and the
-# update's region is open.
+# release sets the rules of the gradient and update regions. From 1.2 the gradient region's also holds while a
+# sector end waits and the update's region is open, and from 2.1 a sector end that waits opens both regions.
 REGION_CLOCKS_SOURCE ?= build/eco2/src
 REGION_CLOCKS_RELEASE ?= 1.2
 REGION_CLOCKS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REGION_CLOCKS_SOURCE)/design.json"))["files"]))' 2>/dev/null || echo $(REGION_CLOCKS_SOURCE)/design.json)
@@ -52,8 +52,9 @@ REGION_CLOCKS_DESIGN ?= $(REGION_CLOCKS_RTL)
 # issues statistics commands and a clk_ch reset with the regions closed and leaves events in the
 # statistics pipeline after they close, freeze runs sectors whose events never enter that pipeline, lead
 # sends decisions past the tail and opens a window without any, and grad runs an update while the regions
-# are closed.
-REGION_CLOCKS_TESTS ?= workload held freeze lead grad
+# are closed. For 2.1, waiting (a test of 2.1's bench) ends sectors next to the close, so that a sector end
+# waits in the array with every other region closed.
+REGION_CLOCKS_TESTS ?= workload held freeze lead grad $(if $(filter 2.1,$(REGION_CLOCKS_RELEASE)),waiting)
 
 # pins and outline against release 1.2's layout, which the 1.125 GHz grade keeps
 PINS_REFERENCE ?= build/eco2/flow/final.def

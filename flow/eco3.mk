@@ -149,3 +149,37 @@ eco3-path: $(ECO3_FINAL_DB) report/eco3_path.tcl
 		PATH_OUT=$(ECO3_FLOW)/new_path.txt SDC_FUNC=$(GRADE_SDC_FUNC) \
 		$(PNR_RUN) -log $(ECO3_FLOW)/logs/new_path.log report/eco3_path.tcl > /dev/null
 	cat $(ECO3_FLOW)/new_path.txt
+
+# 2.1's close sweep on 2.0's RTL, which must fail: the log counts the failing cases by class and by sector
+# end. The regional clocks of 2.0's design with 2.1's rule and the waiting test must fail as well, on the RTL
+# or, with ECO3_DESIGN_20 set to it, on a netlist.
+ECO3_SWEEP_20 ?= build/eco3/sweep_20
+ECO3_CLOCKS_20 ?= build/checks_eco3_20
+ECO3_DESIGN_20 ?= $(ECO2_RTL)
+ECO3_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["bench"]["files"]))' 2>/dev/null)
+
+.PHONY: eco3-sweep-20 eco3-clocks-20
+
+eco3-sweep-20: $(ECO3_SRC)/.patched
+	mkdir -p $(ECO3_SWEEP_20)
+	$(SIM_RUN) tb_dugong_tae $(ECO2_RTL) sim/cells/*.sv sim/macros/*.sv $(ECO3_BENCH_FILES) +test=sweep +sweep_all \
+		> $(ECO3_SWEEP_20)/sweep.log 2>&1; \
+	grep '^sweep' $(ECO3_SWEEP_20)/sweep.log; \
+	failed=$$(sed -n 's/^sweep: [0-9]* cases, \([0-9]*\) failed$$/\1/p' $(ECO3_SWEEP_20)/sweep.log); \
+	if grep -q '^BENCH FAIL' $(ECO3_SWEEP_20)/sweep.log && [ "$${failed:-0}" -gt 0 ]; then \
+		echo "eco3-sweep-20: $$failed cases fail on 2.0's RTL, as expected"; \
+	else \
+		echo "eco3-sweep-20: the sweep did not fail on 2.0's RTL, see $(ECO3_SWEEP_20)/sweep.log"; exit 1; \
+	fi
+
+eco3-clocks-20: $(ECO3_SRC)/.patched
+	mkdir -p $(ECO3_CLOCKS_20)
+	$(MAKE) --no-print-directory region_clocks REGION_CLOCKS_SOURCE=$(ECO2_SRC) REGION_CLOCKS_RELEASE=2.1 \
+		REGION_CLOCKS_TESTS=waiting REGION_CLOCKS_BENCH="$(ECO3_BENCH_FILES)" REGION_CLOCKS_DESIGN="$(ECO3_DESIGN_20)" \
+		CHECKS_BUILD=$(ECO3_CLOCKS_20) > $(ECO3_CLOCKS_20)/make.log 2>&1; \
+	status=$$?; grep '^region_clocks:' $(ECO3_CLOCKS_20)/make.log; \
+	if [ $$status -ne 0 ] && grep -q '^region_clocks: FAILED' $(ECO3_CLOCKS_20)/make.log; then \
+		echo "eco3-clocks-20: 2.0's design fails 2.1's rule, as expected"; \
+	else \
+		echo "eco3-clocks-20: 2.0's design did not fail 2.1's rule, see $(ECO3_CLOCKS_20)/make.log"; exit 1; \
+	fi

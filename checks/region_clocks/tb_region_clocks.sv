@@ -17,13 +17,16 @@ module tb_region_clocks;
   string release_name = "";
   bit    running = 0;
   bit    grad_with_update;
+  // from 2.1 a sector end that waits in the array opens the update's region and the array's
+  bit    end_opens_both;
 
   initial begin
     void'($value$plusargs("release=%s", release_name));
-    running = release_name == "1.1" || release_name == "1.2";
+    running = release_name == "1.1" || release_name == "1.2" || release_name == "2.1";
     grad_with_update = release_name == "1.2";
+    end_opens_both = release_name == "2.1";
     if (!running) begin
-      $display("region_clocks: cannot run, release '%s' is not 1.1 or 1.2", release_name);
+      $display("region_clocks: cannot run, release '%s' is not 1.1, 1.2 or 2.1", release_name);
       $finish;
     end
   end
@@ -72,7 +75,7 @@ module tb_region_clocks;
   endfunction
 
   // reasons a region is open
-  localparam int REASONS = 10;
+  localparam int REASONS = 11;
   localparam int BY_RESET = 0;
   localparam int BY_WINDOW = 1;
   localparam int BY_EXTRACT_LAST = 2;
@@ -83,9 +86,11 @@ module tb_region_clocks;
   localparam int BY_STROBE = 7;
   localparam int BY_COEF_REQUEST = 8;
   localparam int BY_SECTOR_END = 9;
+  localparam int BY_WAITING_END = 10;
   localparam string REASON_NAMES [REASONS] = '{"reset", "window", "extractor's last", "event in the pipeline",
                                                "statistics request", "update", "shadow set", "strobe or load",
-                                               "coefficient request", "sector end with the update open"};
+                                               "coefficient request", "sector end with the update open",
+                                               "waiting sector end"};
 
   function automatic logic [REASONS-1:0] reasons(terms_t t, int region);
     logic [REASONS-1:0] r;
@@ -103,12 +108,14 @@ module tb_region_clocks;
         r[BY_SECTOR_END] = grad_with_update & t.sector_end
                          & |{t.reset[UPDATE], t.sec_gate, t.tail_run, t.update_busy, t.shadow_complete, t.strobe,
                              t.load, t.coef_request, t.coef_done};
+        r[BY_WAITING_END] = end_opens_both & t.sector_end;
       end
       UPDATE: begin
         r[BY_UPDATE] = t.update_busy;
         r[BY_SHADOW] = t.shadow_complete;
         r[BY_STROBE] = t.strobe | t.load;
         r[BY_COEF_REQUEST] = t.coef_request | t.coef_done;
+        r[BY_WAITING_END] = end_opens_both & t.sector_end;
       end
       default: ;
     endcase
@@ -122,12 +129,14 @@ module tb_region_clocks;
       STATS: text = {text, $sformatf(", extractor en_q %b, events %b read %b add %b write %b, request %b done %b",
                                      t.extract_on, t.event_bank, t.event_read, t.event_add, t.event_write,
                                      t.stats_request, t.stats_done)};
-      GRAD: text = {text, $sformatf(", update busy %b%s", t.update_busy,
+      GRAD: text = {text, $sformatf(", update busy %b%s%s", t.update_busy,
                                     grad_with_update ? $sformatf(", sector end %b, update reset %b, shadow complete %b, strobe %b, load %b, request %b done %b",
                                                                  t.sector_end, t.reset[UPDATE], t.shadow_complete, t.strobe, t.load,
-                                                                 t.coef_request, t.coef_done) : "")};
-      UPDATE: text = {text, $sformatf(", update busy %b, shadow complete %b, strobe %b, load %b, request %b done %b",
-                                      t.update_busy, t.shadow_complete, t.strobe, t.load, t.coef_request, t.coef_done)};
+                                                                 t.coef_request, t.coef_done) : "",
+                                    end_opens_both ? $sformatf(", sector end %b", t.sector_end) : "")};
+      UPDATE: text = {text, $sformatf(", update busy %b, shadow complete %b, strobe %b, load %b, request %b done %b%s",
+                                      t.update_busy, t.shadow_complete, t.strobe, t.load, t.coef_request, t.coef_done,
+                                      end_opens_both ? $sformatf(", sector end %b", t.sector_end) : "")};
       default: ;
     endcase
     return text;
