@@ -58,3 +58,26 @@ Setup in shift mode keeps more than 8.8 ns at every endpoint above. The AND4 now
 to the spare and the spare as far back, which costs the update's enable about 112 ps and the array's, which
 reads the inverter, about 114 ps. Both keep more than 45 ps. The hold buffer's net gains a load, which adds
 hold to the scan path into ``u_ctrl.stats_op_clear``.
+
+Runs
+----
+
+==  ==============================  ===========================================================================
+#   run                             outcome
+==  ==============================  ===========================================================================
+1   plan (``make eco3-plan``)       the estimate table above, on 2.0's closing-ECO database
+2   rewiring and routing            ``make eco3``: 4 nets stripped and rerouted, 5,999 nets held as special
+    (``make eco3``)                 wires in the window (46.7, 6.2) to (79.7, 41.0) um, router 0 violations in
+                                    3.4 s, the four nets on M1 to M3; the flow's extraction reads +96.8 ps at
+                                    ``u_cg_update.en_q/D`` and +32.4 ps at ``u_cg_grad.en_q/D``, func SS
+3   equivalence                     ``make eco3-equivalence``: EQUIVALENT, 50 s
+4   trial sign-off                  ``signoff run signoff/dugong_tae_1125_eco3.toml``: 29 checks passed, the
+                                    record failed, as the configuration had no row yet
+5   block checks                    ``make eco3-checks`` parts on the trial's parasitics: all passed, figures
+                                    equal to 2.0's
+==  ==============================  ===========================================================================
+
+The mapping first considered, a spare NAND2 driving ``u_cg_update.en_q/D`` directly, was not run. The
+enable's net ``_019704_`` and the sector end's nets reach M4 and M5, and taking a load off them would have
+changed those masks. Placing the AO22 before the inverter leaves ``_019704_`` and every M4 and M5 wire as
+2.0 has them.
