@@ -437,8 +437,8 @@ det_valid. The regions take the decisions up to F + A + 128, as the interface st
        outcome holds.
      - none
      - none
-     - none. No bench run ends a sector in the last eight cycles that the regions take. Proposed: the sweep
-       above, with COEF_READ of every shadow and DIAG_READ against the model.
+     - sweep, in the 2.1 bench only, with COEF_READ of every shadow and DIAG_READ against the model. No run of
+       the 1.2 and 2.0 bench ends a sector in the last eight cycles that the regions take.
    * - G10
      - No fault. The same sweep with a complete shadow set left by an earlier sector, which keeps the update's
        clock running. Each update read every accumulator once and matched the open window. Release 1.1 gave
@@ -448,7 +448,7 @@ det_valid. The regions take the decisions up to F + A + 128, as the interface st
        as in release 1.1. The outcome holds.
      - none
      - none
-     - none. The sweep proposed under G9.
+     - sweep, in the 2.1 bench only
    * - G11
      - A sector end registered at the array's last edge (L = F + A + 120) waits with both clocks stopped until a
        strobe, a COEF_READ or the next window opens the update. The plan has the update region open while an
@@ -460,8 +460,9 @@ det_valid. The regions take the decisions up to F + A + 128, as the interface st
        a waiting sector end starts its update when the update's or the array's region next opens. The enable
        change found (the update's enable takes the waiting sector end, and the array's term becomes that end
        alone) ran the update two cycles after the close in the directed cases and changed only 22 strobes of
-       the wide sweep, each to a load; it is left open for a later release.
-     - none (open). The sweep proposed under G9, with strobe_miss and eq_coef checked.
+       the wide sweep, each to a load. It is left open in 1.2 and 2.0, and release 2.1 makes it by ECO 3 in
+       metal only (Review of ECO 3).
+     - sweep (2.1 bench), which fails 37 cases on 2.0's RTL; 1.2 and 2.0 stay open
    * - G12
      - The 1.2 text is not yet written for this patch. The plan's region table should give the gradient
        array's new condition (the update's clock passes while a sector end waits). The interface makes a step in
@@ -627,7 +628,7 @@ regions are open, so the change has no effect there (U13).
        nothing at L + 160 and set strobe_miss, as G11 found. The outcome holds.
      - none
      - none
-     - the G9 and G10 sweep being added to the 2.1 bench
+     - sweep (2.1 bench)
    * - U6
      - No fault. A COEF_READ of coefficient 0 whose request reached clk_ch from L - 13 to L + 46, with
        L = F + A + 120. Requests up to L + 5 completed by L + 11 with the old shadow (0), and the update then
@@ -636,7 +637,7 @@ regions are open, so the change has no effect there (U13).
        L + 160 loaded the set. The outcome holds.
      - none
      - none
-     - the G9 and G10 sweep being added to the 2.1 bench
+     - sweep (2.1 bench)
    * - U7
      - No fault. STATS_READ and STATS_CLEAR whose requests reached clk_ch from L - 4 to L + 217, across the update
        that starts by itself. With the regions closed the acknowledge rose 9 edges after the synchronized request,
@@ -712,7 +713,8 @@ regions are open, so the change has no effect there (U13).
        2.0's at every edge and no update that started with the regions closed, and every test passes on both. A
        mutant that reverts the patch therefore survives, and G11's strobe_miss goes unseen, as in E9.
      - minor
-     - The G9 and G10 sweep being added to the 2.1 bench must end sectors at L = F + A + 120 with no complete set
-       and check that the strobe at L + 160 loads and sets no strobe_miss. It should also carry the reset,
-       hresetn, COEF_READ and statistics cases above.
-     - the G9 and G10 sweep (not yet in the bench)
+     - The 2.1 bench's sweep run ends sectors at L = F + A + 100 to 132 with a strobe or a COEF_READ in each
+       cycle from F + A + 121 to 176, or neither, with and without a complete set, against the model. It passes
+       on 2.1 and fails 37 of its 7,458 cases on 2.0, and the regional clock check with 2.1's rule fails on 2.0.
+       The reset, hresetn and statistics cases above are not in it (open).
+     - sweep (2.1 bench), ``make eco3-sweep-20``, ``make eco3-clocks-20``
