@@ -15,16 +15,21 @@ changed registers are taken from the synthesis of the patched RTL and go into th
 standing cell locked. ``make`` still rebuilds 1.0 and 1.1, and each release keeps its own sign-off
 configuration. 1.2 is signed off with the same locked limits as 1.0 and 1.1 and with a frozen table
 against 1.1's routed layout. The grade is built anew from the synthesis of 1.2's patched sources at an
-889 ps clk_ch (``flow/grade_1125.mk``) and has locked limits of its own.
+889 ps clk_ch (``flow/grade_1125.mk``) and has locked limits of its own. Release 2.1 is ECO 3 on the
+grade's closing-ECO database, in metal only (``flow/eco3.mk``): a spare cell is rewired, and the changed
+nets are routed on M2 and M3 in a scratch session that holds every other wire, then spliced into the
+patched DEF. It is signed off with the grade's limits and a frozen table that keeps the base layers and
+layers V3 to M9.
 
-=======  ====================  ===========================================  ================================
+=======  ====================  ===========================================  =====================================
 release  make target           layout in ``build/``                         sign-off configuration
-=======  ====================  ===========================================  ================================
+=======  ====================  ===========================================  =====================================
 1.0      ``make finish``       ``flow/final.gds``                           ``signoff/dugong_tae.toml``
 1.1      ``make eco1``         ``eco1/flow/final.gds``                      ``signoff/dugong_tae_eco1.toml``
 1.2      ``make eco2``         ``eco2/flow/final.gds``                      ``signoff/dugong_tae_eco2.toml``
 2.0      ``make grade-eco``    ``grade_1125/flow/eco_final.gds``            ``signoff/dugong_tae_1125.toml``
-=======  ====================  ===========================================  ================================
+2.1      ``make eco3``         ``eco3/flow/final.gds``                      ``signoff/dugong_tae_1125_eco3.toml``
+=======  ====================  ===========================================  =====================================
 
 The limits are ``signoff/dugong_tae.limits.toml`` for 1.x and ``signoff/dugong_tae_1125.limits.toml`` for
 the grade. Sign-off of each configuration writes to ``build/signoff/`` under the configuration's name.
@@ -35,9 +40,9 @@ Targets
 ==========================  ==============================================================================
 target                      result in ``build/``
 ==========================  ==============================================================================
-``make ci``                 the test command: the model tests of all three releases, ``make bench``,
-                            ``make eco2-bench``, then ``make grade-ci-flow``, ``make grade-equivalence``
-                            and ``make grade-early``
+``make ci``                 the test command: the model tests of all four source sets, ``make bench``,
+                            ``make eco2-bench``, ``make eco3-bench``, then ``make grade-ci-flow``,
+                            ``make grade-equivalence`` and ``make grade-early``
 ``make model-test``         the reference model's tests
 ``make bench``              ``signoff`` on the 1.0 sources (lock, design, bench, coverage, mutants),
                             ``signoff_bench/``
@@ -79,13 +84,33 @@ target                      result in ``build/``
 ``make grade-signoff``      the closing ECO, the grade's whole sign-off, then ``make grade-checks``
 ``make grade-spares``       ``runs/grade_1125_spares.csv``, the spare cells of the grade's layout
 ``make grade-picture``      ``runs/grade_1125.png``
-``make handoff``            ``handoff/`` of release 1.2 and ``handoff_1125/`` of the grade: database, GDS,
-                            LEF, Liberty of both modes for SS, TT and FF, netlist, SPEF, SDC, trunk plan
-                            and region report
-``make handoff-check``      every hand-off view of both read back, ``handoff_check/handoff_check.txt`` and
-                            ``handoff_check_1125/``
-``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2 and the
-                            grade, each with its whole sign-off and checks (``SIGNOFF_FLAGS=--record`` or
+``make eco3-src``           the 2.1 sources (ECO 1's, ECO 2's and ECO 3's patches), ``eco3/src``
+``make eco3-synth``         synthesis of the 2.1 RTL with the grade's constraints, ``eco3/flow/1_synth.v``,
+                            which sign-off's equivalence check reads
+``make eco3-plan``          the spare plan's timing estimate on 2.0's database, ``eco3/flow/plan.txt``
+``make eco3``               ECO 3 on the grade's closing-ECO database, ``eco3/flow/final.odb`` and
+                            ``final.gds``
+``make eco3-equivalence``   proof of ECO 3's routed netlist against the 2.1 RTL
+``make eco3-bench``         ``signoff`` on the 2.1 sources (lock, design, bench, coverage, mutants)
+``make eco3-sweep-20``      the 2.1 bench's close sweep on 2.0's RTL, which must fail
+``make eco3-clocks-20``     the regional clock check with 2.1's rule on 2.0's design, which must fail
+``make eco3-checks``        the grade's block checks, pins against 2.0's, regional clocks with 2.1's rule,
+                            region report and path classes of ECO 3's layout
+``make eco3-signoff``       ECO 3's whole sign-off, then ``make eco3-checks``
+``make eco3-path``          the new path through the spare on sign-off's parasitics,
+                            ``eco3/flow/new_path.txt``
+``make eco3-spares``        ``runs/eco3_spares.csv``, each spare marked used or free
+``make eco3-picture``       ``runs/eco3.png``, the used spare and the changed nets
+``make masks``              ``runs/eco3_masks.csv``, the shapes on each GDS layer that differ between 2.0 and
+                            2.1
+``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0 and ``handoff_2_1/`` of
+                            2.1: database, GDS, LEF, Liberty of both modes for SS, TT and FF, netlist,
+                            SPEF, SDC, trunk plan and region report, and 2.1's mask list
+``make handoff-check``      every hand-off view read back, ``handoff_check/handoff_check.txt``,
+                            ``handoff_check_1125/`` and ``handoff_check_2_1/``, with each abstract's pins
+                            against the release before it and 2.1's mask list against the committed one
+``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2, the
+                            grade and ECO 3, each with its whole sign-off and checks (``SIGNOFF_FLAGS=--record`` or
                             ``--release``)
 ``make region-report``      latency, skew and power by region, ``report/regions.txt``
 ``make path-classes``       worst slack of each path class in both modes, ``paths/``
@@ -112,4 +137,6 @@ they follow ``make signoff``. ``make eco1`` reads 1.0's parasitics from there to
 1.1's from ``build/signoff/dugong_tae_eco1``. The hand-off and ``make eco2-checks`` read 1.2's from
 ``build/signoff/dugong_tae_eco2``. ``make grade-eco`` writes sign-off's parasitics of the grade's routed
 layout to ``build/signoff/dugong_tae_1125_routed`` and reads them. ``make grade-checks`` and the grade's
-hand-off read those of the grade's sign-off in ``build/signoff/dugong_tae_1125``.
+hand-off read those of the grade's sign-off in ``build/signoff/dugong_tae_1125``, which ``make eco3-plan``
+also reads. ``make eco3-checks``, ``make eco3-path`` and 2.1's hand-off read those of ECO 3's sign-off in
+``build/signoff/dugong_tae_1125_eco3``.
