@@ -35,6 +35,24 @@ dugong_tae_1125,setup_slack_ns,0.002614
 dugong_tae_1125,synth_cells,46489
 dugong_tae_1125,timed_endpoints,31359
 dugong_tae_1125,wire_length_um,334554
+dugong_tae_1125_eco3,bench_bits_per_cycle,2
+dugong_tae_1125_eco3,bench_busy_end_ns,9534.78
+dugong_tae_1125_eco3,bench_busy_start_ns,8184.45
+dugong_tae_1125_eco3,bench_idle_end_ns,15903.5
+dugong_tae_1125_eco3,bench_idle_start_ns,14021.5
+dugong_tae_1125_eco3,cell_area_um2,8128.13
+dugong_tae_1125_eco3,core_area_um2,19707.5
+dugong_tae_1125_eco3,die_area_um2,20965.3
+dugong_tae_1125_eco3,excepted_endpoints,358
+dugong_tae_1125_eco3,exceptions,12
+dugong_tae_1125_eco3,hold_slack_ns,0.00646
+dugong_tae_1125_eco3,max_delays_ns,0.889
+dugong_tae_1125_eco3,period_ns,0.889
+dugong_tae_1125_eco3,power_mw,106.73
+dugong_tae_1125_eco3,setup_slack_ns,0.002502
+dugong_tae_1125_eco3,synth_cells,46288
+dugong_tae_1125_eco3,timed_endpoints,31359
+dugong_tae_1125_eco3,wire_length_um,334615
 dugong_tae_eco1,bench_bits_per_cycle,2
 dugong_tae_eco1,bench_busy_end_ns,9534.78
 dugong_tae_eco1,bench_busy_start_ns,8184.45
