@@ -255,5 +255,30 @@ passed, with a report equal to 2.0's but for this line:
 OUTPUT, in the reference INPUT``). ``make handoff-masks-check`` failed with the grade's routed GDS before
 its closing ECO given as 2.0 (``masks: FAILED, the standard cells or macros differ``), with a committed list
 of another pair, and with none. The same script on 2.0's views and check tables, with 1.2's abstract as
-the reference, gave 455 of 455 pins equal. The figures of 2.1's own hand-off are not recorded yet, since its
-layout and sign-off are not final.
+the reference, gave 455 of 455 pins equal.
+
+2.1's own hand-off
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco3`` and ``make handoff-eco3-check`` ran on 2.1's layout and on the parasitics of its
+recorded sign-off (commit 5fdc2ff), at THREADS = 4, in 3.7 minutes together, and passed. The abstract's
+455 pins equal 2.0's, and the mask list rebuilt from the hand-off's GDS equals ``runs/eco3_masks.csv``.
+Every interface lies within 1.6 ps of sign-off in both modes. Excerpt of
+``build/handoff_check_2_1/handoff_check.txt``:
+
+.. code-block:: text
+
+   455 of 455 pins equal in direction, layer and shape to those of build/handoff_1125/dugong_tae.lef, the same size
+   minimum period of clk_ch in func: SS 880.2, TT 671.5, FF 591.3 ps
+     interface                    check  SS                       TT                       FF
+                                            view sign-off apart ports    view sign-off apart ports    view sign-off apart ports
+     detector inputs              setup     56.1    56.3  -0.2  39   140.1   140.2  -0.1  39   186.6   186.7  -0.1  39
+     detector outputs             setup     32.5    32.4  +0.1  32    97.5    97.6  -0.0  32   133.7   133.7  -0.0  32
+     equalizer and strobe inputs  setup      2.5     2.5  +0.0  50   110.7   111.6  -0.9  50   167.9   169.5  -1.6  50
+     equalizer and strobe inputs  hold     250.2   249.8  +0.4  48   196.5   195.2  +1.2  48   163.3   162.0  +1.3  48
+   masks: 5 of 48 layers differ, 19/0 M1 17, 20/0 M2 99, 21/0 V1 17, 25/0 V2 43, 30/0 M3 66
+   masks: standard cells and macros identical in master, place and orientation
+   masks: runs/eco3_masks.csv matches the list of build/handoff_2_1/dugong_tae.gds
+
+As in 2.0, 33 port slacks whose path is not the worst at their end read up to 36.4 ps lower in the view
+(hwrite hold at SS), which is pessimistic for the chip level.
