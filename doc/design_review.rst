@@ -510,7 +510,7 @@ padding. The grade's layout carries the fixes.
        paths, and gave sec_gate no wider window (21.9 ps) than before.
      - serious
      - Every leaf hangs below a root buffer that stays behind its group's padding, so the capture registers
-       arrive with their group; sign-off reads every port register within 41.7 ps of the mean.
+       arrive with their group; sign-off reads every clk_ch port register within 21.9 ps of the mean at SS.
      - grade sign-off (clocks, port skew)
    * - F3
      - With the first leaves the alignment group spread over 115.6 ps at SS and the control group over

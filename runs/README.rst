@@ -50,6 +50,9 @@ release 2.0, 1.0 part  95c5116   --release, PASS         +6.7       0          +
 release 2.0, ECO 1     95c5116   --release, PASS         +6.7       0          +2.3      n/a       0      52,431  57.7% util
 release 2.0, ECO 2     95c5116   --release, PASS         +8.1       0          +6.3      n/a       0      52,481  57.7% util
 release 2.0, grade     95c5116   --release, PASS         +2.6       0          +6.5      0         0      55,598  59.9% util
+ECO 3                  51179c0   ECO, detailed route     -7.2       -11.1      +10.9     n/a       0      55,598  59.9% util
+ECO 3 sign-off, trial  51179c0   whole sign-off, record  +2.5       0          +6.5      0         0      55,598  59.9% util
+ECO 3 sign-off         5fdc2ff   whole sign-off, PASS    +2.5       0          +6.5      0         0      55,598  59.9% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -73,14 +76,17 @@ record                             decided
 ``signoff_pass.rst``               the routed block signed off, with the block checks
 ``closure.rst``                    hold kept for the chip level, clock groups, error cases
 ``handoff.rst``                    the region report and the hand-off views read back
-``release.rst``                    releases 2.0, 1.2, 1.1 and 1.0: their contents, make signoff and
-                                   signoff --release in a clean clone, what each closed, and the
-                                   items open at release 2.0
+``release.rst``                    releases 2.1, 2.0, 1.2, 1.1 and 1.0: their contents, make signoff
+                                   and signoff --release in a clean clone, what each closed, and the
+                                   items open at release 2.1
 ``eco1.rst``                       ECO 1: each statistics event counts once, on 1.0's routed database
 ``eco2.rst``                       ECO 2: the gradient array takes each step once, and the port delay
                                    cells change flavour, on 1.1's routed database
 ``grade_1125.rst``                 the 1.125 GHz grade: placed start against 1.2, the capture registers'
                                    place and clock, the closing ECO and the grade's sign-off
+``eco3.rst``                       ECO 3: a sector end that waits opens the update's clock, in metal
+                                   only on the grade's layout: spare plan, sign-off, path classes and
+                                   the mask list
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -97,3 +103,11 @@ The grade rows run at 889 ps. Rows marked "work" ran on scripts of the work tree
 ``runs/grade_1125.rst`` describes; grade 1's figures are the flow's estimate after the tree, and the other
 flow rows its own extraction with both modes loaded. ``grade_1125.png`` is the routed layout of the grade's closing ECO, and
 ``grade_1125_spares.csv`` lists its spare cells, written by ``make grade-spares``.
+
+The ECO 3 row is the flow's own, from a session of both corners on its extraction, which reads sec_gate at
+-7.2 ps as for the grade's closing ECO. The ECO's routing changed four nets on M1 to M3 and moved no
+other wire, so it has no global-route overflow of its own. Its trial sign-off failed only the record,
+which had no row yet. ``eco3.png`` shows the spare in use and the changed nets, ``eco3_spares.csv`` marks
+each spare of 2.1 used or free (``make eco3-spares``), and ``eco3_masks.csv`` lists the differing shapes of
+each GDS layer against 2.0 (``make masks``).
+

@@ -156,7 +156,7 @@ clk_ch period                      941 ps                        889 ps
 setup, func SS / TT / FF           +8.1 / +110 / +151 ps         +2.6 / +97.6 / +133.7 ps
 hold, func FF / shift FF           +10.4 / +6.3 ps               +12.5 / +6.5 ps
 clk_ch mean arrival, SS / FF       262 / 163 ps                  247 / 159 ps
-port registers from the mean       8.9 ps                        41.7 ps (limit 44.45)
+clk_ch port registers from mean    8.9 ps                        21.9 ps (limit 44.45)
 placed cells                       52,481                        55,598
 power (est.)                       98.2 mW                       106.7 mW
 static IR drop (est.)              2.03%                         2.14%
