@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Dugong-TAE is delivered as a hardened block, ``dugong_tae``, in two grades that share outline and pins: at
-1.0625 GHz from the routed database of release 1.2, and at 1.125 GHz from its own layout (section 1.125 GHz
-grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
+1.0625 GHz from the routed database of release 1.2, and at 1.125 GHz from its own layout, release 2.0, or
+that layout with ECO 3, release 2.1 (section 1.125 GHz grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
 1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's function, ports and registers are
 specified in the plan and the interface document. This note gives what the chip level needs to place, connect,
 power and time it. The figures come from the layout built from commit e42ebd1 and its whole sign-off (run
@@ -115,6 +115,13 @@ drop inside the block is 15.0 mV, 2.14% of the supply (est.), which leaves the g
 block's pins. The standard cells idle at 7.9% of full load (2.79 mW), against 5.4% in 1.2, mostly the
 leakage of the SLVT hold chains on the equalizer and sector inputs. The chains are 16 as in 1.2 (chains 0
 to 14 of 480 or 481 flops, chain 15 of 246), with u_ctrl.grad_fresh scanned.
+
+Release 2.1 of the grade changes two clock-gate enables of the control group in metal only (review row
+G11). It keeps 2.0's cells, places, pins, clock trees and every mask from V3 up, and its GDS differs from
+2.0's on M1, V1, M2, V2 and M3 alone (``runs/eco3_masks.csv``). ``make handoff`` builds its views in
+``build/handoff_2_1/``, with the abstract's pins checked equal to 2.0's and the mask list read back. Its
+port slacks, clock arrivals, power and drop are 2.0's within 0.1 ps and 0.1 mW, except sec_gate's setup at
+SS (+2.5 ps against +2.6 ps in sign-off), so the figures above hold for both (``runs/eco3.rst``).
 
 Placement and routing
 ---------------------
