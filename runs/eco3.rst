@@ -82,6 +82,10 @@ Runs
                                     (``runs/handoff.rst``)
 ==  ==============================  ===========================================================================
 
+The review of the patch and the spare plan (design review, Review of ECO 3) ran beside runs 2 to 5, not
+before them. It found no fault of the design or of the spare plan, and corrected three statements of the
+specification and the interface (U3, U8, U9), so the layout of run 2 stands.
+
 The mapping first considered, a spare NAND2 driving ``u_cg_update.en_q/D`` directly, was not run. The
 enable's net ``_019704_`` and the sector end's nets reach M4 and M5, and taking a load off them would have
 changed those masks. Placing the AO22 before the inverter leaves ``_019704_`` and every M4 and M5 wire as
