@@ -53,6 +53,11 @@ release 2.0, grade     95c5116   --release, PASS         +2.6       0          +
 ECO 3                  51179c0   ECO, detailed route     -7.2       -11.1      +10.9     n/a       0      55,598  59.9% util
 ECO 3 sign-off, trial  51179c0   whole sign-off, record  +2.5       0          +6.5      0         0      55,598  59.9% util
 ECO 3 sign-off         5fdc2ff   whole sign-off, PASS    +2.5       0          +6.5      0         0      55,598  59.9% util
+release 2.1, 1.0 part  5fdc2ff   --release, PASS         +6.7       0          +2.2      15        0      52,417  57.7% util
+release 2.1, ECO 1     5fdc2ff   --release, PASS         +6.7       0          +2.3      n/a       0      52,431  57.7% util
+release 2.1, ECO 2     5fdc2ff   --release, PASS         +8.1       0          +6.3      n/a       0      52,481  57.7% util
+release 2.1, grade     5fdc2ff   --release, PASS         +2.6       0          +6.5      0         0      55,598  59.9% util
+release 2.1, ECO 3     5fdc2ff   --release, PASS         +2.5       0          +6.5      0         0      55,598  59.9% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock

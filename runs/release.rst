@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 adds ECO 3 on the grade: the RTL, model and bench patches in ``eco/eco3/``, the close sweep of
+review row G9 in the 2.1 bench, the regional clock check's 2.1 rule, the metal-only ECO stage with its spare
+plan, its sign-off configuration and record, the mask list and 2.1's hand-off, and 2.1's bench in CI
+(``runs/eco3.rst``). The files of 1.x and 2.0 still build them exactly.
+
+The layouts were built in a fresh clone of commit 14b81ce with an empty build folder: ``make finish`` (1.0,
+10 minutes) beside ``make grade-eco`` and ``make eco3`` (22 minutes), at THREADS = 4 each, while ECO 3's
+recorded sign-off ran in the work tree. The clone then took the record commit 5fdc2ff, which changes only
+``runs/signoff.csv``, and ``make signoff`` ran there with ``SIGNOFF_FLAGS=--release`` at THREADS = 8. It
+found 1.0's, the grade's and ECO 3's layouts up to date, signed off 1.0 with its block checks, built ECO 1
+and ECO 2 on the sign-off parasitics before them and signed each off with its checks, then signed off the
+grade and ECO 3, each with its block checks, pins, regional clocks, region report and path classes. It took
+149 minutes and ended with exit 0. Each whole sign-off was held to the release bars, and a separate
+``signoff run --release`` was not repeated.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  frozen       20 of 20 items passed, 333 s
+   PASS  drc          3 of 3 items passed, 1262 s
+   PASS  gatesim      24 of 24 items passed, 1898 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_1125_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   idle_power: passed, standard cells idle 2.794 mW, full load 35.509 mW, 7.9 % (limit 18 %)
+   pins: passed, same die, and every pin on the same layer, shape and place
+   region_clocks: passed, 6 runs on release 2.1, edges checked (open) align 1883372 (326981), ...
+   region_clocks: passed, 6 runs on release 2.1, edges checked (open) align 1886084 (327003), ...
+   every internal path holds at least +6 ps
+
+Every block check of the five layouts passed, each record check found its figures of ``runs/signoff.csv``
+again, and the lock passed in every configuration. The DEFs of 1.0, ECO 1, ECO 2 and the grade's routed
+and closing-ECO layouts are the same files as those of release 2.0's run, and ECO 3's DEF is the same file
+as the work tree's (run 6 of ``runs/eco3.rst``). The two regional clock lines are those of 2.1's RTL and of
+its routed netlist.
+
+Closed in 2.1
+~~~~~~~~~~~~~
+
+* A sector end that the gradient array registers at its last edge before the regions close opens the
+  update's and the array's clocks, so its update runs with the regions closed and a strobe 160 or more
+  cycles after L loads its set, where 2.0 set strobe_miss (review row G11). The change is one spare AO22
+  of the control cluster and four rerouted nets on M1 to M3. Every base layer, V3 to V9 and M4 to M9 are
+  2.0's, and sign-off's frozen check and ``make masks`` both show it.
+* The 2.1 bench runs the close sweep of G9 and G10 against the model (7,458 cases). It fails 37 cases on
+  2.0's RTL, and the regional clock check with 2.1's rule fails on 2.0's RTL and routed netlist.
+* Three statements of the specification and the interface were corrected in the review (rows U3, U8, U9).
+
+Open at release 2.1
+~~~~~~~~~~~~~~~~~~~
+
+The items open at release 2.0 stay open, with these changes.
+
+* G11 is closed in 2.1 and stays open in 1.2, which has no spare cells, and in 2.0.
+* Grade: sec_gate keeps +2.5 ps of setup at SS in 2.1 (2.0: +2.6 ps), from the coupling of the rerouted
+  wires, and the control group's worst path +8.8 ps (2.0: +9.0 ps).
+* G8 stays open in every release. A hold enable on the 352 history registers needs more cells than the
+  spare clusters hold, 28 AO22 cells in all for 352 multiplexers, so it needs new base layers.
+* The close sweep runs one seed with A = 64 and CTRL = 0x3, no reset, hresetn or statistics command, and its
+  model refuses the steps that meet an update started after the close (U8). The review's directed
+  simulation ran those cases (U1, U2, U7).
+* The sweep's gate-level runs take about 15 minutes a netlist and start, so ECO 3's sign-off takes about
+  38 minutes, and CI took 20.6 minutes beside the release run.
+* The grade's port-register figure given at release 2.0, 41.7 ps, was scan_clk's (limit 500 ps). clk_ch's
+  port registers lie within 21.9 ps of the mean at SS (limit 44.45 ps) in 2.0 and 2.1.
+
 Release 2.0
 -----------
 
