@@ -718,3 +718,130 @@ regions are open, so the change has no effect there (U13).
        on 2.1 and fails 37 of its 7,458 cases on 2.0, and the regional clock check with 2.1's rule fails on 2.0.
        The reset, hresetn and statistics cases above are not in it (open).
      - sweep (2.1 bench), ``make eco3-sweep-20``, ``make eco3-clocks-20``
+
+Review of ECO 4
+---------------
+
+The recovery plan of release 2.2 (run record of ECO 4, Recovery plan) was worked against the specification's
+Clocks and gating and 1.125 GHz grade sections, the grade's constraints and limits, the integration notes and the
+grade's run record, with the plan's decisions for steps 1 and 2 (13,003 threshold swaps, 641 of the 661
+closing-ECO pads removed). The plan's own session form (sign-off's parasitics and libraries of 2.1, the grade's
+constraints, the decisions replayed) was run for 2.1 and for the plan's state in both modes at SS, TT and FF. The
+runs listed every end within 30 ps of its limit, the window of each equalizer and sector bit, the swapped cells
+with a pin in either mode's clock network, the pads' drivers and nets and the hold at each pad's sink right after
+its removal, and they replayed the swap list in its own order. On 2.1 they read sign-off's worst slacks within
+0.3 ps (shift hold +6.54, +13.04 and +16.60 ps at FF, TT and SS against +6.46, +12.97 and +16.48 ps). Steps 3 and
+4 had no decisions yet. Step 3 was worked from its rule with the stage delays measured on 2.1 (8.22 ps at FF,
+9.59 ps at TT and 12.36 ps at SS on the early side), and step 4 by resizing ungated clock buffers in the same
+sessions, including the leaf patterns that ``flow/eco4.mk`` held at the time. ``make eco4-plan`` itself, routing,
+extraction and sign-off were not run, so every figure rests on 2.1's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The swap step reads the slack only at the outputs of the cell that it swaps, but the timer carries the
+       worst input slew through every gate, so a slower cell also slows paths that merely share the gates it
+       feeds. After the 13,003 swaps, 47 setup ends at SS in func that held 14 ps or more on 2.1 hold less, the
+       worst ``u_grad.g_reader[1].g_tap[4].u_lane.acc[0]`` at +8.7 ps (+88.7 ps on 2.1), and 81 ends lie below
+       14 ps against 34 on 2.1. In the ordered replay, ``rebuffer1113`` (BUFx2 from LVT to RVT, 14.8 fF of load,
+       116 ps of slew at SS) takes that end from +14.4 to +8.3 ps through the carry inputs of the adders it
+       feeds, while the worst path through its own output reads +24.8 ps. Even paths through swapped cells
+       therefore end below the 14 ps that the run record promises. Sign-off's setup stays at +2.6 ps
+       (sec_gate), and only one of the 47 ends (``u_grad.g_reader[1].g_tap[1].u_lane.product_q[15]``, +12.6 ps)
+       has a net that the ECO changes.
+     - minor
+     - After the swap pass, every end that falls below 14 ps and below its own setup of 2.1 gets back the swaps
+       on its worst path and on the drivers of that path's gates, in rounds until no end falls. The check at
+       SS in func lists the ends.
+     - plan check sessions (func, SS); ECO 4 sign-off (timing)
+   * - P2
+     - ``scan_feed_0`` and ``scan_feed_1`` (BUFx6f, SLVT to RVT) and ``scan_feed_pad5532`` (BUFx4, LVT to RVT) are
+       on the swap list, although they carry scan_clk to ``u_ckmux_h`` and the bus registers in shift. Their nets
+       are typed as signals and scan_clk does not exist in func, so the clock test and the func slack (none, so
+       they are taken first) both pass them. In shift the bus registers' scan clock then comes 11.3 ps later at
+       FF, 20.0 ps at TT and 35.3 ps at SS (``u_ahb.x_cfg_thr_small[7]`` from 118.1 to 129.4 ps at FF), against the
+       padding that brought them with the channel registers. Hold from ``u_ctrl.x_push_ack`` into
+       ``u_ahb.u_sync_push_ack.u_stage1`` falls from +57.8 to +44.8 ps at FF (+101.8 to +61.6 ps at SS) and the
+       bus inputs' shift hold from +43.3 to +30.4 ps at FF. No limit fails, but the plan's rule that clock cells
+       keep their flavour is broken.
+     - minor
+     - The swap step holds every cell in the fan-in of the clock multiplexers ``u_ckmux_ch`` and ``u_ckmux_h``,
+       which takes the three feed buffers and every other cell of scan_clk's path off the list.
+     - plan check sessions (shift, FF); ECO 4 sign-off (timing, shift)
+   * - P3
+     - sec_gate_q and sec_strobe_q take their clock through ``clkbuf_0_clk_control`` and
+       ``clkbuf_leaf_0_clk_control`` (BUFx6f, two loads) before ``port_root_3`` and ``port_leaf_3``, so every
+       change of the control tree moves sec_gate's 9.2 ps window (+2.6 ps of setup at SS in func, +6.7 ps of
+       hold at FF in shift). Step 4 accepts a resize by the group's insertion and skew and by the paths into and
+       out of the group, and names no mode, corner or margin. ``clkbuf_leaf_0_clk_control`` as BUFx2 keeps the
+       control group's registers within 21 ps of each other and under 306 ps at SS, and takes sec_gate's shift
+       hold to -1.05 ps at FF (+2.5 ps at TT). As BUFx4f it leaves +4.7 ps. The fourteen BUFx24 leaves, which
+       clock no port register, as BUFx6f unload ``clkbuf_0_clk_control`` and take sec_gate's setup to +1.6 ps.
+       The patterns in ``flow/eco4.mk`` at the time of the review (control buffers wider than BUFx12f to BUFx12f,
+       the detector branch to BUFx6f) bring sec_gate_q 4.5 ps earlier at SS and the mean arrival 4.0 ps earlier,
+       which leaves +4.3 ps of setup and +10.0 ps of shift hold. That outcome is safe only by the direction of
+       the move, and the leaf step runs after the chain steps, which set the sector chains on 2.1's clocks.
+     - minor
+     - Every cell on the clock of an equalizer or sector capture register (50 cells, ``clkbuf_0_clk_control``,
+       ``clkbuf_leaf_0_clk_control``, ``port_root_3`` and ``port_leaf_3`` among them) keeps its size. The leaf
+       step runs before the chain steps, and every session replays the decisions before it reads the
+       constraints, so that the chains are set on the new clocks and the new mean arrival. The check sessions
+       time both sector windows with everything applied.
+     - plan check sessions (shift, FF); ECO 4 sign-off (timing, clocks)
+   * - P4
+     - No fault. After the 641 removals every end keeps at least +6.7 ps of hold at FF in shift (sec_gate, as
+       on 2.1, and +7.2 ps at ``u_grad.e_c_event[15]/SI``, the lowest end that lost a pad) and +9.2 ps in func,
+       and +13.2 and +16.8 ps in shift and +23.1 and +40.2 ps in func at TT and SS. The estimate leaves out the
+       pad's output wire and read up to 1.4 ps high on 53 pads in shift at FF, none of them below 6 ps. 106
+       removed pads are driven by another removed pad, which the step handles by removing each accepted pad
+       before it judges the next. 64 share their input net with other loads, which then carry the sink's pin in
+       place of the pad's (about 0.25 fF more), and the worst of them costs the other loads of
+       ``u_grad.g_reader[1].g_tap[1].u_lane.sum_q[5]`` 1.7 ps of setup at SS (+14.3 to +12.6 ps). The session
+       keeps the driver's net with its parasitics (4.5 fF of wire on that net) and drops only the pad's output
+       wire (0.03 to 0.04 fF) and the moved pin's node, not the whole net as the run record says, so hold still
+       reads low. The removals save no idle power and 56 um2 of cell area.
+     - none
+     - The run record's sentence on the merged net's parasitics is corrected.
+     - plan check sessions (func and shift, FF); ECO 4 sign-off (timing)
+   * - P5
+     - No fault. A slower cell lowers hold elsewhere only through its smaller input capacitance (NAND2x1 at SS:
+       0.925 fF RVT, 0.957 fF LVT, 0.986 fF SLVT), which speeds its driver for the other loads. With the swaps
+       alone, no end within 30 ps loses more than 1.07 ps of hold at FF
+       (``u_grad.g_reader[0].g_tap[0].u_lane.acc[24]/SI`` in shift, +28.9 to +27.8 ps), and the worst hold of
+       each mode and corner moves by 0.2 ps at most. Apart from P2, no swapped cell has a pin in a clock network.
+       No clock-gate or crossing end lies within 30 ps of its limit, the crossings' maximum delays count in the
+       swap step's slack, and shift setup keeps more than 5.1 ns.
+     - none
+     - none
+     - plan check sessions; ECO 4 sign-off (timing)
+   * - P6
+     - No fault. After steps 1 and 2 the equalizer and sector windows are 2.1's within 0.3 ps. Setup at SS in
+       func starts at +2.6 ps (sec_gate) and +5.4 ps (eq_raw1[0]), shift hold at FF at +6.7 ps (sec_gate), at TT
+       at +13.2 ps and at SS at +16.8 ps (eq_raw1[2]), hold at FF in func at +156 ps, setup at TT in func at
+       +112 ps and shift setup at 6.5 ns. Step 3's rule, a stage leaving where shift hold at FF keeps 6 ps, frees
+       27 of the 1,087 stages and leaves at least +5.3 ps of shift hold at SS (eq_raw1[7]) and +7.6 ps at TT,
+       and LVT stages only add hold. The detector ports move: det_tgt[25] from +32.5 to +22.9 ps of setup at SS
+       (its INVx1 before the port buffer goes to RVT), the detector inputs from +35.1 to +18.3 ps of hold at FF
+       in func (+32.3 to +15.6 ps in shift) and from +56.3 to +78.0 ps of setup at SS, all above the plan's
+       14 ps of setup and 6 ps of hold.
+     - none
+     - The integration notes take ECO 4's port figures at release.
+     - ECO 4 sign-off (timing); path classes
+   * - P7
+     - No fault. Steps 1 and 2 change no cell of func's clock network, so insertion, skew, the trunk, the
+       detector-port branch and the port registers' distance from the mean (21.9 ps against 44.45 ps) stay
+       2.1's in func. With every ungated leaf as BUFx2, clock-pin slew at TT reaches 44.7 ps against 60 ps and
+       the detector-port registers 134.4 ps at SS against 170 ps, and setup fails first (-6.8 ps). The plan's
+       state gives SLVT at 7.4% of cells (limit 28%), idle power at 6.98% of full load (18%) and a worst slew of
+       245 ps against 320 ps at SS. No register, chain, pin or outline changes, so gating share, scan shift,
+       pins and utilization keep 2.1's results, less 56 um2 of cells.
+     - none
+     - none
+     - ``make eco4-checks``; ECO 4 sign-off (clocks, electrical)

@@ -1,0 +1,125 @@
+ECO 4: power and area recovery of the 1.125 GHz grade
+=====================================================
+
+Release 2.2 is ECO 4 on release 2.1's routed layout (``build/eco3/flow/final.odb``). It changes no
+function: cells change threshold or size, and closing-ECO hold pads and hold chain stages leave, where
+sign-off's parasitics of 2.1 show that setup at SS and hold at FF keep their margins. The outline, pins,
+limits and RTL are 2.1's.
+
+Power at 2.1
+------------
+
+Standard-cell power by class on sign-off's parasitics of 2.1 at SS, in the idle and full-load windows of the
+workload that the idle power check uses (``report/eco4_breakdown.tcl``). The hold chains are the port_hold
+group of the region report, the pads are the hold buffers that the closing ECO added (``flow/eco4_pads.py``),
+and the clock classes are the cells that drive a clock net.
+
+============================  =======  =======  =======  =======  ==========  =========  =========  ========
+class                           cells     SLVT      LVT      RVT     leak mW    idle mW    full mW   of idle
+============================  =======  =======  =======  =======  ==========  =========  =========  ========
+hold chains                     1,266    1,085        4      177       0.604      0.604      2.416     21.4%
+closing-ECO hold pads             661        0        0      661       0.000      0.000      0.080      0.0%
+clock: trunk and taps               8        8        0        0       0.001      0.072      0.072      2.6%
+clock: leaves and tree            497      497        0        0       0.133      0.656      4.839     23.3%
+clock: detector-port branch         8        8        0        0       0.002      0.101      0.101      3.6%
+clock: gates, muxes, pads          20        0       18        2       0.000      0.015      0.050      0.5%
+other SLVT logic                7,738    7,738        0        0       0.629      0.680      5.946     24.1%
+LVT logic                      15,975        0   15,975        0       0.223      0.239      6.658      8.5%
+RVT logic and registers        28,396        0        0   28,396       0.061      0.409     15.112     14.5%
+port buffers                      434      100       20      314       0.031      0.031      0.142      1.1%
+spares                            595        0      553       42       0.003      0.009      0.047      0.3%
+total                          55,598    9,436   16,570   29,592       1.689      2.818     35.463    100.0%
+============================  =======  =======  =======  =======  ==========  =========  =========  ========
+
+Idle power is 7.95% of full load. Leakage is 1.69 mW of the 2.82 mW idle, and SLVT cells give 1.40 mW of
+it, since an SLVT cell leaks about 6.4 times its LVT twin and 43 times its RVT twin at SS (BUFx12f: 0.246,
+0.039 and 0.006 uW). The rest of the idle figure is the clock of the groups that no regional gate stops
+(control, hclk and the detector port), most of it the control group's fourteen BUFx24 leaf buffers at about
+0.023 mW each.
+
+Sign-off's parasitics and the flow's
+------------------------------------
+
+The path classes of 2.1 on the flow's own extraction (``build/eco3/flow/final.spef``) and on sign-off's,
+each mode and corner in a session of its own (``make path-classes``, ``report/slack_gap.py``):
+
+==============================  ==============  ==============  ==========
+class, setup at SS in func      sign-off (ps)   flow (ps)       difference
+==============================  ==============  ==============  ==========
+equalizer and strobe inputs             +2.8            -5.0        -7.8
+within grad                            +22.9           +14.6        -8.3
+within extract                         +31.9           +24.2        -7.7
+within control                          +8.8            +3.1        -5.7
+between regions                        +85.0           +80.2        -4.8
+bus inputs                            +113.6          +100.3       -13.3
+equalizer outputs                     +266.2          +252.3       -13.9
+==============================  ==============  ==============  ==========
+
+The flow's extraction reads setup up to 13.9 ps below sign-off's on a path class. Hold at FF differs by
+less than 2 ps inside the block, and the ports read up to 20 ps more hold on the flow's extraction (shift
+mode, reset and scan inputs). Every decision below is taken on sign-off's parasitics of 2.1, read into a
+session of one mode and one corner with sign-off's copies of the kit's libraries, which reproduces sign-off's
+slack within 0.3 ps. A swap keeps 14 ps of setup on every path through the cell, the largest difference
+above rounded up, so that the nets that the ECO reroutes can move by as much as the two extractions differ.
+A removal keeps the chip-level hold margin of 6 ps (integration notes, Timing at the boundary).
+
+Recovery plan
+-------------
+
+``make eco4-plan`` runs the steps in order, each in its own session (``flow/eco4_plan.tcl``). A session
+replays the decisions of the steps before it and then reads the constraints, so that the mean clock arrival
+that the equalizer inputs count from is the changed layout's.
+
+1. Threshold swaps (``swap``, func at SS). Each SLVT logic cell, from the most slack down, takes the RVT
+   master, else the LVT one, where every path through it keeps 14 ps of setup. Then each LVT logic cell
+   tries RVT. The masters of one function share footprint and pins, so no wire moves. Registers, clock
+   gates, cells that drive a clock net, the cells ahead of the clock multiplexers (scan_clk's feed among
+   them), the port chains and port buffers, ties and spares keep their flavour. A slower cell also slows the
+   output slew of the gates it feeds, so an end that falls below 14 ps and below its own setup of 2.1 gets
+   the swaps in its fan-in back (review row P1). Slower cells only add hold, apart from their slightly
+   smaller input capacitance (row P5), so hold is judged after the steps.
+2. Closing-ECO pads (``pads``, func at FF, then shift at FF on the func step's list). A pad leaves when
+   the hold at its output, less its own delay and its input wire, keeps 6 ps. Each accepted pad is removed
+   in the session before the next is judged. The session keeps the driver's net with its parasitics and
+   loses only the pad's output wire, which lowers hold a little (row P4). The shift step judges only the
+   pads that func accepted, and fewer removals can only add hold in func.
+3. Clock leaves (``leaves``, func at SS). The trees that no gate stops keep running in idle. The control
+   group's BUFx24 and BUFx16f leaves and branches take BUFx12f, which also arrives earlier, since the wide
+   buffers load their driver, and the detector-port branch takes BUFx6f. Every cell on the clock of an
+   equalizer or sector capture register keeps its size (row P3). The flavour of the clock stays, because a
+   slower clock lengthens every hold chain, and the regional trees stay as they are, because the mean arrival
+   sets the equalizer window.
+4. Hold chains (``chain_remove`` in shift at FF, ``chain_swap`` in func at SS, twice). A port's chain must
+   cover the scan clock's insertion at its capture register at FF, about 170 ps, since the shift constraints
+   put every input at 0 ps from scan_clk at the pin. In func the same register is timed from the mean
+   arrival, so the chain's delay at SS counts against setup. BUFx12f SLVT has the lowest ratio of slow to
+   fast delay (15.3 to 8.2 ps a stage in place), so any other cell narrows the window. The step spends each
+   bit's own margins: an inner stage leaves where shift hold keeps 6 ps with the stage and both its wires
+   gone, which gives about 15 ps of setup back, and stages take the LVT master while setup keeps 4 ps and
+   1.5 ps more for each stage that left. Moving the capture registers a tree level ahead (review row F2) would
+   shorten every chain, but 2.1 has them 21.9 ps from the mean against a limit of 44.45 ps, which leaves
+   about 15 ps at FF, two stages.
+
+The check sessions then time every end in both modes at SS and FF with all decisions applied.
+
+Estimates from the plan sessions (``build/eco4/plan``), before any ECO run, on 2.1's parasitics. Power is
+the idle power check's at SS with 2.1's activity, read after the swap step and after the last step. The
+leaf step's figure is the sum over its cells in its own session.
+
+=====================================  ==========================  ========  ========  ======  ========
+step                                   cells                       idle mW   full mW   idle    SLVT
+=====================================  ==========================  ========  ========  ======  ========
+2.1                                                                   2.818    35.463   7.95%   17.0%
+1, threshold swaps                     12,535 swaps, 465 taken        2.399    34.153   7.03%    7.8%
+                                       back
+2, closing-ECO pads                    629 of 661 removed
+3, clock leaves                        27 resized                   -0.219
+4, hold chains                         69 stages removed, 480 to
+                                       LVT
+all steps                                                             1.916    33.366   5.74%   6.88%
+=====================================  ==========================  ========  ========  ======  ========
+
+With every step applied, setup at SS in func is +4.4 ps at worst (sec_gate), hold at FF is +6.8 ps in shift
+and +8.8 ps in func inside the block, and every equalizer and sector input keeps at least +8.8 ps of shift
+hold at FF and +4.4 ps of setup at SS.
+
