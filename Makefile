@@ -160,6 +160,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) eco3-signoff || status=1; \
+	$(MAKE) eco4-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -19,7 +19,10 @@ against 1.1's routed layout. The grade is built anew from the synthesis of 1.2's
 grade's closing-ECO database, in metal only (``flow/eco3.mk``): a spare cell is rewired, and the changed
 nets are routed on M2 and M3 in a scratch session that holds every other wire, then spliced into the
 patched DEF. It is signed off with the grade's limits and a frozen table that keeps the base layers and
-layers V3 to M9.
+layers V3 to M9. Release 2.2 is ECO 4 on 2.1's routed database (``flow/eco4.mk``), with no change of
+function: a plan in sessions of one mode and corner on 2.1's sign-off parasitics picks threshold swaps,
+closing-ECO pads and hold chain stages to remove and clock buffers to resize, and the ECO stage applies
+them and routes the touched nets again with every other wire in place.
 
 =======  ====================  ===========================================  =====================================
 release  make target           layout in ``build/``                         sign-off configuration
@@ -29,6 +32,7 @@ release  make target           layout in ``build/``                         sign
 1.2      ``make eco2``         ``eco2/flow/final.gds``                      ``signoff/dugong_tae_eco2.toml``
 2.0      ``make grade-eco``    ``grade_1125/flow/eco_final.gds``            ``signoff/dugong_tae_1125.toml``
 2.1      ``make eco3``         ``eco3/flow/final.gds``                      ``signoff/dugong_tae_1125_eco3.toml``
+2.2      ``make eco4``         ``eco4/flow/final.gds``                      ``signoff/dugong_tae_1125_eco4.toml``
 =======  ====================  ===========================================  =====================================
 
 The limits are ``signoff/dugong_tae.limits.toml`` for 1.x and ``signoff/dugong_tae_1125.limits.toml`` for
@@ -103,15 +107,30 @@ target                      result in ``build/``
 ``make eco3-picture``       ``runs/eco3.png``, the used spare and the changed nets
 ``make masks``              ``runs/eco3_masks.csv``, the shapes on each GDS layer that differ between 2.0 and
                             2.1
-``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0 and ``handoff_2_1/`` of
-                            2.1: database, GDS, LEF, Liberty of both modes for SS, TT and FF, netlist,
-                            SPEF, SDC, trunk plan and region report, and 2.1's mask list
+``make eco4-plan``          ECO 4's decisions on 2.1's sign-off parasitics, one step a session, with the
+                            check sessions, ``eco4/plan/``
+``make eco4``               ECO 4 on 2.1's routed database, ``eco4/flow/final.odb`` and ``final.gds``
+``make eco4-equivalence``   proof of ECO 4's routed netlist against the 2.1 RTL
+``make eco4-checks``        the grade's block checks, pins against 2.0's, regional clocks with 2.1's rule,
+                            region report, path classes against 2.1's and power by class, on ECO 4's
+                            layout and sign-off parasitics
+``make eco4-signoff``       ECO 4's whole sign-off, then ``make eco4-checks``
+``make eco4-breakdown``     power by class at SS in the workload's windows, ``report_eco4/breakdown.txt``
+``make eco4-spares``        ``runs/eco4_spares.csv``
+``make eco4-picture``       ``runs/eco4.png``, 2.1's placement with the plan's cells marked
+``make masks-eco4``         ``runs/eco4_masks.csv``, the shapes on each GDS layer that differ between 2.1
+                            and 2.2, and the cells
+``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0, ``handoff_2_1/`` of 2.1
+                            and ``handoff_2_2/`` of 2.2: database, GDS, LEF, Liberty of both modes for SS,
+                            TT and FF, netlist, SPEF, SDC, trunk plan and region report, and the mask lists
+                            of 2.1 and 2.2
 ``make handoff-check``      every hand-off view read back, ``handoff_check/handoff_check.txt``,
-                            ``handoff_check_1125/`` and ``handoff_check_2_1/``, with each abstract's pins
-                            against the release before it and 2.1's mask list against the committed one
+                            ``handoff_check_1125/``, ``handoff_check_2_1/`` and ``handoff_check_2_2/``, with
+                            each abstract's pins against the release before it and the mask lists against
+                            the committed ones
 ``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2, the
-                            grade and ECO 3, each with its whole sign-off and checks (``SIGNOFF_FLAGS=--record`` or
-                            ``--release``)
+                            grade, ECO 3 and ECO 4, each with its whole sign-off and checks
+                            (``SIGNOFF_FLAGS=--record`` or ``--release``)
 ``make region-report``      latency, skew and power by region, ``report/regions.txt``
 ``make path-classes``       worst slack of each path class in both modes, ``paths/``
 ``make checks``             the block checks that sign-off does not make
@@ -138,5 +157,7 @@ they follow ``make signoff``. ``make eco1`` reads 1.0's parasitics from there to
 ``build/signoff/dugong_tae_eco2``. ``make grade-eco`` writes sign-off's parasitics of the grade's routed
 layout to ``build/signoff/dugong_tae_1125_routed`` and reads them. ``make grade-checks`` and the grade's
 hand-off read those of the grade's sign-off in ``build/signoff/dugong_tae_1125``, which ``make eco3-plan``
-also reads. ``make eco3-checks``, ``make eco3-path`` and 2.1's hand-off read those of ECO 3's sign-off in
-``build/signoff/dugong_tae_1125_eco3``.
+also reads. ``make eco3-checks``, ``make eco3-path``, 2.1's hand-off and ``make eco4-plan`` read those of
+ECO 3's sign-off in ``build/signoff/dugong_tae_1125_eco3``, and the plan also reads 2.1's region report and
+idle-power activity from ``make eco3-checks``. ``make eco4-checks`` and 2.2's hand-off read those of ECO 4's
+sign-off in ``build/signoff/dugong_tae_1125_eco4``.

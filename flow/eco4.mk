@@ -140,7 +140,7 @@ eco4-checks: $(ECO3_SRC)/.patched
 	$(MAKE) region-report $(ECO4_REGIONS) || status=1; \
 	$(MAKE) path-classes SDC_FUNC=$(GRADE_SDC_FUNC) PATHS_DB=$(ECO4_FINAL_DB) PATHS_SIGNOFF=$(ECO4_SIGNOFF_OUT) \
 		PATHS_BUILD=build/paths_eco4 || status=1; \
-	python3 report/slack_gap.py build/paths_eco3 build/paths_eco4 build/paths_eco4/against_2_1.txt || status=1; \
+	python3 report/slack_gap.py build/paths_eco3 build/paths_eco4 build/paths_eco4/against_2_1.txt 2.1 2.2 || status=1; \
 	$(MAKE) eco4-breakdown || status=1; \
 	exit $$status
 
@@ -168,3 +168,16 @@ eco4-picture: report/eco4_picture.tcl $(ECO4_SWAP_FILES) $(ECO4_REMOVAL_FILES)
 		PICTURE_RESIZED=$(P)/leaves.txt \
 		PICTURE_REMOVED="$(ECO4_REMOVAL_FILES)" $(PICTURE_RUN) report/eco4_picture.tcl > $(ECO4_PLAN)/logs/picture.log 2>&1
 	grep '^eco4-picture:' $(ECO4_PLAN)/logs/picture.log
+
+# the pads that stay, with their ends and hold in both modes at FF, and the plan's estimate without them
+.PHONY: eco4-kept-pads
+
+eco4-kept-pads: report/eco4_kept_pads.tcl $(ECO4_SWAP_FILES) $(ECO4_REMOVAL_FILES)
+	for mode in func shift; do \
+		$(ECO4_SESSION) PLAN_MODE=$$mode PLAN_CORNER=FF PLAN_OUT=$(P)/kept_$$mode.txt ECO4_PADS=$(P)/pads.txt \
+			ECO4_SWAPS="$(ECO4_SWAP_FILES)" ECO4_REMOVED="$(ECO4_REMOVAL_FILES)" \
+			$(PNR_RUN) -log $(P)/logs/kept_$$mode.log report/eco4_kept_pads.tcl > /dev/null \
+			|| { tail -3 $(P)/logs/kept_$$mode.log; exit 1; }; \
+	done
+	python3 report/eco4_kept_pads.py $(P)/kept_func.txt $(P)/kept_shift.txt $(P)/pads_func.txt $(P)/removed.txt \
+		runs/eco4_kept_pads.csv

@@ -82,7 +82,10 @@ puts "eco4: $swapped masters changed, [llength $names] cells removed, [llength [
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO4_OUT)/reports/route_drc.rpt -verbose 1
 
+# the supply rules, which 2.1's database lost on its way through DEF
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 write_db $::env(ECO4_OUT)/final.odb

@@ -4,9 +4,10 @@
 # are timed on sign-off's parasitics, which the hand-off also carries, so that a top times the block as
 # sign-off did.
 # make handoff writes the views of release 1.2 (ECO 2's layout) into build/handoff, those of the 1.125 GHz
-# grade (release 2.0) into build/handoff_1125 and those of release 2.1 (ECO 3 on the grade) into
-# build/handoff_2_1, each with its trunk plan and region report; all three share outline and pins. 2.1's
-# views also carry its mask list against 2.0.
+# grade (release 2.0) into build/handoff_1125, those of release 2.1 (ECO 3 on the grade) into
+# build/handoff_2_1 and those of release 2.2 (ECO 4 on 2.1) into build/handoff_2_2, each with its trunk plan
+# and region report; all four share outline and pins. 2.1's views also carry its mask list against 2.0, and
+# 2.2's against 2.1.
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(ECO2_FLOW)/eco2.odb
 HANDOFF_GDS ?= $(ECO2_FLOW)/final.gds
@@ -44,17 +45,26 @@ ECO3_HANDOFF = HANDOFF=$(ECO3_HANDOFF_DIR) HANDOFF_CHECK=$(ECO3_HANDOFF_CHECK) H
 	HANDOFF_DEF=$(ECO3_DEF) SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
 	HANDOFF_MASKS_FROM=$(GRADE_GDS)
 
-.PHONY: handoff-eco3 handoff-eco3-check masks
+# release 2.2, ECO 4 on 2.1, whose cells differ from 2.1's; its database and sign-off folder are set in
+# flow/eco4.mk
+ECO4_HANDOFF = HANDOFF=build/handoff_2_2 HANDOFF_CHECK=build/handoff_check_2_2 HANDOFF_DB=$(ECO4_FINAL_DB) \
+	HANDOFF_GDS=$(ECO4_FLOW)/final.gds HANDOFF_SIGNOFF=$(ECO4_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_eco4 \
+	HANDOFF_DEF=$(ECO4_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
+	HANDOFF_MASKS_FROM=$(ECO3_GDS) MASKS_OUT=runs/eco4_masks.csv HANDOFF_MASKS_SAME=
+
+.PHONY: handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check masks masks-eco4
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-views $(GRADE_HANDOFF)
 	$(MAKE) handoff-eco3
+	$(MAKE) handoff-eco4
 
 handoff-check:
 	$(MAKE) handoff-views-check
 	$(MAKE) handoff-views-check $(GRADE_HANDOFF)
 	$(MAKE) handoff-eco3-check
+	$(MAKE) handoff-eco4-check
 
 handoff-eco3:
 	$(MAKE) handoff-views $(ECO3_HANDOFF)
@@ -62,8 +72,14 @@ handoff-eco3:
 handoff-eco3-check:
 	$(MAKE) handoff-views-check $(ECO3_HANDOFF)
 
-# the mask list: shapes in one file only on each GDS layer, and the instances; the committed list holds 2.1
-# against 2.0
+handoff-eco4:
+	$(MAKE) handoff-views $(ECO4_HANDOFF)
+
+handoff-eco4-check:
+	$(MAKE) handoff-views-check $(ECO4_HANDOFF)
+
+# the mask list: shapes in one file only on each GDS layer, and the instances; the committed lists hold 2.1
+# against 2.0 and 2.2 against 2.1
 MASKS_FROM ?= $(GRADE_GDS)
 MASKS_TO ?= $(ECO3_GDS)
 MASKS_OUT ?= runs/eco3_masks.csv
@@ -72,6 +88,9 @@ MASKS_RUN = $(PYTHON_EXE) report/masks.py --lyt $(PLATFORM_DIR)/KLayout/asap7.ly
 
 masks: report/masks.py
 	$(MASKS_RUN) $(MASKS_FROM) $(MASKS_TO) $(MASKS_OUT)
+
+masks-eco4: report/masks.py
+	$(MASKS_RUN) --command "make masks-eco4" $(ECO3_GDS) $(ECO4_FLOW)/final.gds runs/eco4_masks.csv
 
 handoff-views: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT) $(HANDOFF_SPEF_FF) \
 		flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_session.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -129,11 +148,13 @@ handoff-views-check: flow/handoff_check.tcl flow/handoff_views.py flow/handoff_s
 
 # the mask list rebuilt from the hand-off's GDS must match the hand-off's list and the committed one, below
 # their first lines, which name the files; a metal-only release keeps every standard cell and macro
+HANDOFF_MASKS_SAME ?= --same-instances
+
 .PHONY: handoff-masks-check
 
 handoff-masks-check:
 	mkdir -p $(HANDOFF_CHECK)
-	$(MASKS_RUN) --command "make handoff-check" --same-instances $(HANDOFF_MASKS_FROM) $(HANDOFF)/dugong_tae.gds \
+	$(MASKS_RUN) --command "make handoff-check" $(HANDOFF_MASKS_SAME) $(HANDOFF_MASKS_FROM) $(HANDOFF)/dugong_tae.gds \
 		$(HANDOFF_CHECK)/masks.csv
 	for list in $(HANDOFF)/masks.csv $(MASKS_OUT); do \
 		test -f $$list || { echo "masks: cannot compare, no $$list"; exit 1; }; \

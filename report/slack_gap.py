@@ -1,5 +1,5 @@
-"""Worst slack of each path class on two parasitics of one layout, and their difference, from two folders
-of make path-classes."""
+"""Worst slack of each path class in two folders of make path-classes, two parasitics of one layout or two
+layouts, and their difference."""
 import os
 import re
 import sys
@@ -22,7 +22,7 @@ def classes(path):
     return table
 
 
-def main(signoff, other, out):
+def main(signoff, other, out, first="sign-off", second="flow"):
     rows = []
     for name, check in (("func_SS", "setup"), ("func_FF", "hold"), ("shift_FF", "hold")):
         a = classes(os.path.join(signoff, name + ".txt"))
@@ -31,7 +31,7 @@ def main(signoff, other, out):
             if cls in b:
                 rows.append((name, check, cls, a[cls], b[cls], b[cls] - a[cls]))
     with open(out, "w") as f:
-        f.write("%-9s %-6s %-30s %9s %9s %9s\n" % ("scene", "check", "class", "sign-off", "flow", "flow-so"))
+        f.write("%-9s %-6s %-30s %9s %9s %9s\n" % ("scene", "check", "class", first, second, "change"))
         for r in rows:
             f.write("%-9s %-6s %-30s %+9.1f %+9.1f %+9.1f\n" % r)
         worst = min(rows, key=lambda r: r[5] if r[1] == "setup" else 0)
@@ -40,4 +40,4 @@ def main(signoff, other, out):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    main(*sys.argv[1:6])

@@ -123,3 +123,37 @@ With every step applied, setup at SS in func is +4.4 ps at worst (sec_gate), hol
 and +8.8 ps in func inside the block, and every equalizer and sector input keeps at least +8.8 ps of shift
 hold at FF and +4.4 ps of setup at SS.
 
+
+Pads that stay
+--------------
+
+32 of the 661 pads stay. ``runs/eco4_kept_pads.csv`` (``make eco4-kept-pads``) lists each with the end of its
+worst hold path, that path's hold at FF in both modes with every decision applied, and the plan's estimate
+without the pad, which fell below 6 ps in func (5 pads) or shift (27 pads). 16 of them end at registers of
+the gradient array, most of them its event registers, 15 at the control group's registers, 11 of those the
+configuration and coefficient registers that take the bus side's words, and one at the statistics unit.
+
+Runs
+----
+
+==  ==============================  ===========================================================================
+#   run                             outcome
+==  ==============================  ===========================================================================
+1   plan (``make eco4-plan``), 2.1  the breakdown, the path classes on the flow's extraction and the plan
+                                    sessions above; 13,003 swaps with no guard on other paths
+2   review (Review of ECO 4)        rows P1 to P7 before any ECO run: the swap step's guard, the scan clock's
+                                    feed and the leaf step's reach and order changed
+3   plan, as committed in 85caf89   12,535 swaps (465 taken back), 629 pads, 27 clock buffers, 69 stages
+                                    removed and 480 to LVT; idle 5.74%, setup +4.4 ps, hold +6.8 ps estimated
+4   ECO (``make eco4``)             13,042 masters changed, 698 cells removed, 603 nets cut by the removals
+                                    and 33 nets of resized cells unrouted; incremental global route left an
+                                    overflow of 3, which it rerouted; the router went from 1,138 violations to
+                                    0 in five passes, 7 s; the flow's extraction reads setup -5.8 ps at SS
+                                    (18 ends, sec_gate among them) and hold +12.9 and +10.9 ps at FF
+5   equivalence                     ``make eco4-equivalence``: EQUIVALENT against 2.1's RTL, 45 s
+6   sign-off                        stopped after 8 minutes: grid failed, 1,556 supply pins of the fill that
+                                    the ECO placed on no net. 2.1's database had come through DEF and lost its
+                                    global connection rules, so the stage's global_connect did nothing
+7   ECO with the supply rules       the stage adds the rules before global_connect; ``signoff run --only grid``
+                                    passed, and the layout is run 4's otherwise
+==  ==============================  ===========================================================================

@@ -53,6 +53,24 @@ dugong_tae_1125_eco3,setup_slack_ns,0.002502
 dugong_tae_1125_eco3,synth_cells,46288
 dugong_tae_1125_eco3,timed_endpoints,31359
 dugong_tae_1125_eco3,wire_length_um,334615
+dugong_tae_1125_eco4,bench_bits_per_cycle,2
+dugong_tae_1125_eco4,bench_busy_end_ns,9534.78
+dugong_tae_1125_eco4,bench_busy_start_ns,8184.45
+dugong_tae_1125_eco4,bench_idle_end_ns,15903.5
+dugong_tae_1125_eco4,bench_idle_start_ns,14021.5
+dugong_tae_1125_eco4,cell_area_um2,8069.67
+dugong_tae_1125_eco4,core_area_um2,19707.5
+dugong_tae_1125_eco4,die_area_um2,20965.3
+dugong_tae_1125_eco4,excepted_endpoints,358
+dugong_tae_1125_eco4,exceptions,12
+dugong_tae_1125_eco4,hold_slack_ns,0.007049
+dugong_tae_1125_eco4,max_delays_ns,0.889
+dugong_tae_1125_eco4,period_ns,0.889
+dugong_tae_1125_eco4,power_mw,105.439
+dugong_tae_1125_eco4,setup_slack_ns,0.003563
+dugong_tae_1125_eco4,synth_cells,46288
+dugong_tae_1125_eco4,timed_endpoints,31359
+dugong_tae_1125_eco4,wire_length_um,333714
 dugong_tae_eco1,bench_bits_per_cycle,2
 dugong_tae_eco1,bench_busy_end_ns,9534.78
 dugong_tae_eco1,bench_busy_start_ns,8184.45
