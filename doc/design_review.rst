@@ -789,11 +789,14 @@ extraction and sign-off were not run, so every figure rests on 2.1's parasitics.
        which leaves +4.3 ps of setup and +10.0 ps of shift hold. That outcome is safe only by the direction of
        the move, and the leaf step runs after the chain steps, which set the sector chains on 2.1's clocks.
      - minor
-     - Every cell on the clock of an equalizer or sector capture register (50 cells, ``clkbuf_0_clk_control``,
-       ``clkbuf_leaf_0_clk_control``, ``port_root_3`` and ``port_leaf_3`` among them) keeps its size. The leaf
-       step runs before the chain steps, and every session replays the decisions before it reads the
-       constraints, so that the chains are set on the new clocks and the new mean arrival. The check sessions
-       time both sector windows with everything applied.
+     - The leaf step runs before the chain steps, and every session replays the decisions before it reads
+       the constraints, so that the chains are set on the new clocks and the new mean arrival, and the check
+       sessions time both sector windows with everything applied. The step was also to hold every cell on the
+       clock of an equalizer or sector capture register, but its fan-in query stops at the clock pins and
+       held only the 50 registers. ``clkbuf_leaf_0_clk_control``, ``port_root_3`` and ``port_leaf_3`` are no
+       wider than their target and kept their size, while ``clkbuf_0_clk_control`` went from BUFx16f to
+       BUFx12f. On that clock sign-off reads sec_gate at +3.6 ps of setup at SS and +9.8 ps of shift hold at
+       FF.
      - plan check sessions (shift, FF); ECO 4 sign-off (timing, clocks)
    * - P4
      - No fault. After the 641 removals every end keeps at least +6.7 ps of hold at FF in shift (sec_gate, as

@@ -58,6 +58,9 @@ release 2.1, ECO 1     5fdc2ff   --release, PASS         +6.7       0          +
 release 2.1, ECO 2     5fdc2ff   --release, PASS         +8.1       0          +6.3      n/a       0      52,481  57.7% util
 release 2.1, grade     5fdc2ff   --release, PASS         +2.6       0          +6.5      0         0      55,598  59.9% util
 release 2.1, ECO 3     5fdc2ff   --release, PASS         +2.5       0          +6.5      0         0      55,598  59.9% util
+ECO 4                  85caf89   ECO, detailed route     -5.8       -26.6      +10.9     3         0      54,900  56.0% util
+ECO 4 sign-off, grid   85caf89   whole sign-off, FAIL    n/a        n/a        n/a       n/a       n/a    54,900  56.0% util
+ECO 4 sign-off         42f750a   whole sign-off, PASS    +3.6       0          +7.0      0         0      54,900  56.0% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -92,6 +95,8 @@ record                             decided
 ``eco3.rst``                       ECO 3: a sector end that waits opens the update's clock, in metal
                                    only on the grade's layout: spare plan, sign-off, path classes and
                                    the mask list
+``eco4.rst``                       ECO 4: power and area recovery on 2.1's layout: power by class,
+                                   plan, sign-off, before and after, port windows and the mask list
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -115,4 +120,13 @@ other wire, so it has no global-route overflow of its own. Its trial sign-off fa
 which had no row yet. ``eco3.png`` shows the spare in use and the changed nets, ``eco3_spares.csv`` marks
 each spare of 2.1 used or free (``make eco3-spares``), and ``eco3_masks.csv`` lists the differing shapes of
 each GDS layer against 2.0 (``make masks``).
+
+The ECO 4 row is the flow's own, from a session of both corners on its extraction, which reads sec_gate
+about 10 ps below sign-off as for 2.1; its overflow is the incremental global route's before it rerouted
+the three crowded nets. Utilization of the ECO 4 rows is that of the routed DEF by the utilization check's
+script, which reads 56.3% on 2.1's. The first sign-off stopped after eight minutes on the grid check (fill
+on no supply net), and the layout of the passing one differs from it only in the fill's supply pins.
+``eco4.png`` shows 2.1's placement with the cells that ECO 4 removes, swaps and resizes marked, and
+``eco4_spares.csv``, ``eco4_kept_pads.csv`` and ``eco4_masks.csv`` come from ``make eco4-spares``,
+``make eco4-kept-pads`` and ``make masks-eco4``.
 

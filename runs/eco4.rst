@@ -85,10 +85,12 @@ that the equalizer inputs count from is the changed layout's.
    pads that func accepted, and fewer removals can only add hold in func.
 3. Clock leaves (``leaves``, func at SS). The trees that no gate stops keep running in idle. The control
    group's BUFx24 and BUFx16f leaves and branches take BUFx12f, which also arrives earlier, since the wide
-   buffers load their driver, and the detector-port branch takes BUFx6f. Every cell on the clock of an
-   equalizer or sector capture register keeps its size (row P3). The flavour of the clock stays, because a
-   slower clock lengthens every hold chain, and the regional trees stay as they are, because the mean arrival
-   sets the equalizer window.
+   buffers load their driver, and the detector-port branch takes BUFx6f. The step was to hold every cell on
+   the clock of an equalizer or sector capture register (row P3), but its fan-in query stops at the clock
+   pins, so it held only the registers, and ``clkbuf_0_clk_control``, which also clocks sec_gate_q and
+   sec_strobe_q, took BUFx12f. The chain steps then set the sector windows on that clock. The flavour of
+   the clock stays, because a slower clock lengthens every hold chain, and the regional trees stay as they
+   are, because the mean arrival sets the equalizer window.
 4. Hold chains (``chain_remove`` in shift at FF, ``chain_swap`` in func at SS, twice). A port's chain must
    cover the scan clock's insertion at its capture register at FF, about 170 ps, since the shift constraints
    put every input at 0 ps from scan_clk at the pin. In func the same register is timed from the mean
@@ -156,4 +158,152 @@ Runs
                                     global connection rules, so the stage's global_connect did nothing
 7   ECO with the supply rules       the stage adds the rules before global_connect; ``signoff run --only grid``
                                     passed, and the layout is run 4's otherwise
+8   recorded sign-off               ``make eco4-signoff SIGNOFF_FLAGS=--record`` on run 7's layout (commit
+                                    85caf89 with the stage's supply rules, record 42f750a): SIGNOFF PASS, every
+                                    block check passed, 36 minutes
 ==  ==============================  ===========================================================================
+
+Sign-off
+--------
+
+Run 8, ``signoff run signoff/dugong_tae_1125_eco4.toml --record``:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  slack        36 of 36 items passed, 345 s
+   PASS  equiv        6 of 6 items passed, 366 s
+   PASS  frozen       4 of 4 items passed, 368 s
+   PASS  routing      6 of 6 items passed, 1038 s
+   PASS  clocks       13 of 13 items passed, 1114 s
+   PASS  drc          3 of 3 items passed, 1224 s
+   PASS  power        5 of 5 items passed, 1233 s
+   PASS  gatesim      24 of 24 items passed, 1815 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: cell_area_um2=8069.7 power_mw=105.44 setup_slack_ns=0.003563 hold_slack_ns=0.007049
+   SIGNOFF PASS dugong_tae_1125_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check kept ports, pins, pin order and outline. The goals gave power 105.44 mW (below 2.1's
+106.73), cell area 8,069.7 um2 (below 8,128.13), 0 cells added and moved, 698 removed and 13,042 resized,
+each at the plan's count. The routed netlist is EQUIVALENT to 2.1's RTL in sign-off's equiv check and in
+``make eco4-equivalence``. Setup is +3.6 ps at SS (sec_gate; 2.1: +2.5 ps), and hold +7.0 ps at FF in
+shift and +9.0 ps in func.
+
+Before and after
+----------------
+
+Power by class at SS on each release's own sign-off parasitics and activity (``make eco4-breakdown`` on
+2.2). The idle power check reads 1.895 of 33.403 mW on 2.2, 5.7%, while the classes add up to 1.916 mW.
+
+===========================  =============  =============  ===========  ===========  ===========  ===========
+class                        cells 2.1      cells 2.2      leak 2.1     leak 2.2     idle 2.1     idle 2.2
+                                                           mW           mW           mW           mW
+===========================  =============  =============  ===========  ===========  ===========  ===========
+hold chains                  1,266          1,197                0.604        0.340        0.604        0.340
+closing-ECO hold pads        661            32                   0.000        0.000        0.000        0.000
+clock: trunk and taps        8              8                    0.001        0.001        0.072        0.072
+clock: leaves and tree       497            497                  0.133        0.130        0.656        0.475
+clock: detector-port branch  8              8                    0.002        0.001        0.101        0.064
+clock: gates, muxes, pads    20             20                   0.000        0.000        0.015        0.014
+other SLVT logic             7,738          2,628                0.629        0.261        0.680        0.312
+LVT logic                    15,975         9,871                0.223        0.154        0.239        0.170
+RVT logic and registers      28,396         39,610               0.061        0.080        0.409        0.428
+port buffers                 434            434                  0.031        0.031        0.031        0.031
+spares                       595            595                  0.003        0.003        0.009        0.009
+total                        55,598         54,900               1.689        1.002        2.818        1.916
+===========================  =============  =============  ===========  ===========  ===========  ===========
+
+======================================  ==========================  ==========================
+figure                                  2.1                         2.2
+======================================  ==========================  ==========================
+idle power, block check                 2.794 of 35.509 mW, 7.9%    1.895 of 33.403 mW, 5.7%
+SLVT share, block check                 17.0% of 55,598             6.9% of 54,900
+power at the workload (sign-off)        106.73 mW                   105.44 mW
+cell area (sign-off)                    8,128.13 um2                8,069.67 um2
+worst setup at SS, func                 +2.5 ps (sec_gate)          +3.6 ps (sec_gate)
+hold at FF inside the block             +15.7 func, +13.7 shift     +9.0 func, +7.0 shift
+clk_ch port registers from the mean     21.9 ps at SS               22.2 ps at SS
+closing-ECO pads                        661                         32 (629 removed)
+hold chain stages, BUFx12f              1,085 SLVT                  536 SLVT, 480 LVT (69 removed)
+threshold swaps                         none                        3,789 SLVT to RVT, 1,321 SLVT
+                                                                    to LVT, 7,425 LVT to RVT
+clock buffers resized                   none                        18 control leaves and branches
+                                                                    to BUFx12f, 8 of the detector
+                                                                    branch to BUFx6f, 1 root to
+                                                                    BUFx12f
+======================================  ==========================  ==========================
+
+The hold floor inside the block now sits at the chip-level margin: the worst internal paths are between
+regions, +9.0 ps in func and +7.0 ps in shift, since the pads that held them to the router's allowance are
+gone. The swaps used the setup of the regions that 2.1 left wide: within stats fell from +109.3 to
++16.5 ps, between regions from +85.0 to +15.6 ps.
+
+Port windows
+------------
+
+Each interface's worst setup at SS in func and hold at FF in shift, from the path classes on each
+release's sign-off parasitics. The equalizer and sector windows are set anew by the chain steps, the
+detector's by the swaps and pads on its paths and by its branch's clock, which comes 4 ps later.
+
+============  =========  =========  =========  =========
+port          setup SS   setup SS   hold FF    hold FF
+              2.1        2.2        2.1        2.2
+============  =========  =========  =========  =========
+det_valid     +72.1      +85.2      +33.4      +23.1
+det_dec       +72.2      +91.4      +33.4      +21.4
+det_surv      +56.3      +81.9      +32.3      +18.4
+det_best      +71.1      +84.2      +34.1      +17.7
+det_tgt       +32.5      +17.9      +105.5     +105.6
+eq_raw0       +11.8      +5.5       +12.4      +11.9
+eq_raw1       +5.4       +6.1       +13.2      +9.2
+eq_y          +11.0      +5.6       +14.7      +9.0
+sec_gate      +2.8       +4.4       +6.5       +9.8
+sec_strobe    +4.8       +6.8       +12.5      +10.5
+eq_coef       +266.2     +270.2     +205.1     +203.0
+============  =========  =========  =========  =========
+
+Sign-off reads sec_gate 0.8 ps lower than the path classes, +3.6 ps. The internal path classes against
+2.1's, with every class's figure, are in ``build/paths_eco4/against_2_1.txt`` (``make eco4-checks``). The
+reroute took up to 2.7 ps from paths that the plan left at 14 ps: within extract reads +11.3 ps and within
+grad +11.4 ps.
+
+Picture
+-------
+
+``runs/eco4.png`` (``make eco4-picture``) shows 2.1's placement with the plan's cells highlighted: green
+the removed pads and chain stages, yellow the swaps to RVT, cyan those to LVT, which are most of the chain
+stages along the west edge, and magenta the resized clock buffers.
+
+Masks
+-----
+
+``make masks-eco4`` compares 2.1's and 2.2's GDS layer by layer (``runs/eco4_masks.csv``). Every base layer
+changes with the cells, as do M1 to M7 and V0 to V6, since the removed and resized cells' nets were
+routed again and the router moved some of their neighbours. The threshold layers show the swaps (SLVT
+5,867 shapes, LVT 9,312). M8, M9, V7, V8, the pins and the macros are 2.1's.
+
+Block checks
+------------
+
+``make eco4-checks`` on run 8's parasitics passed: scan shift through 16 chains of 7,449 flops, reset with
+no X, gating 95.6% of 7,253 clk_ch flops, SLVT 6.9% of 54,900 cells, utilization 56.9% at placement, idle
+power 5.7%, the trunk at 109 ps with 16.5 ps between gates, the detector-port group at 120 ps, the regions at
+235 to 272 ps with at most 20 ps of skew, pins equal to 2.0's, the regional clocks with 2.1's rule on the
+routed netlist in six runs, and every internal path at +6 ps or more at FF in both modes. The spare table
+(``runs/eco4_spares.csv``) equals 2.1's, with ``spare_control_ao22x1_0`` in use.
+
+Not checked
+-----------
+
+* The plan's slacks come from 2.1's parasitics, and its power from 2.1's activity; sign-off and the block
+  checks above read 2.2's own.
+* The hold margins rest on the kit's FF views with sign-off's derates. No extra margin was kept for
+  on-chip variation beyond them, and the chip-level 6 ps is now the floor inside the block.
+* The regional clocks ran on the routed netlist only, since the RTL is 2.1's.
+* The leaf step's guard on the capture registers' clock held only the registers (review row P3), and the
+  resize of ``clkbuf_0_clk_control`` stands in 2.2. The guard is left as it is, so that the committed flow
+  rebuilds 2.2 exactly.
+* The threshold swaps were judged at SS in func and the removals at FF, with the other corners and TT
+  timed only by sign-off.
+
