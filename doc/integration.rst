@@ -123,6 +123,34 @@ G11). It keeps 2.0's cells, places, pins, clock trees and every mask from V3 up,
 port slacks, clock arrivals, power and drop are 2.0's within 0.1 ps and 0.1 mW, except sec_gate's setup at
 SS (+2.5 ps against +2.6 ps in sign-off), so the figures above hold for both (``runs/eco3.rst``).
 
+Release 2.2 of the grade is ECO 4 on 2.1, with no change of function: threshold swaps, closing-ECO pads and
+hold chain stages removed and the ungated clock leaves resized (``runs/eco4.rst``). It keeps the outline,
+pins and every limit, while its cells, base layers and M1 to M7 differ from 2.1's (``runs/eco4_masks.csv``).
+``make handoff`` builds its views in ``build/handoff_2_2/``, with the abstract's pins checked equal to 2.0's.
+Its inputs keep, in ps:
+
+============  =========  =========  =========
+input         setup SS   hold FF    hold FF
+                         func       shift
+============  =========  =========  =========
+det_valid     +85.2      +25.8      +23.1
+det_dec       +91.4      +24.2      +21.4
+det_surv      +81.9      +21.2      +18.4
+det_best      +84.2      +20.4      +17.7
+eq_raw0       +5.5       +159.0     +11.9
+eq_raw1       +6.1       +156.4     +9.2
+eq_y          +5.6       +156.1     +9.0
+sec_gate      +4.4       +156.9     +9.8
+sec_strobe    +6.8       +157.7     +10.5
+============  =========  =========  =========
+
+The outputs keep det_tgt +17.9 ps of setup and eq_coef +270 ps at SS. The clk_ch mean arrival at the
+registers is 243 ps at SS and 156 ps at FF, hclk's 121 and 73 ps, scan_clk's in shift 245 and 156 ps, and
+the detector-port registers come at 120 ps at SS. At the workload the block takes 105.4 mW (est.), its
+standard cells idle at 5.7% of full load (1.90 mW), and the static drop is 2.14% (est.), as in 2.1. Hold
+inside the block is +7.0 ps in shift and +9.0 ps in func at FF, so a chip that keeps 6 ps for flat timing
+has about 1 ps left in shift.
+
 Placement and routing
 ---------------------
 
