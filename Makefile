@@ -82,10 +82,41 @@ SIGNOFF_BENCH ?= build/signoff_bench
 early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
-# continuous integration: the benches of 1.0, 1.2 and 2.1, and the 1.125 GHz grade's flow through global
+# continuous integration: the model tests, then three lanes side by side whose threads add up to THREADS,
+# for the bench of 2.1, for those of 1.0 and 1.2 in turn, and for the 1.125 GHz grade's flow through global
 # placement, its equivalence proof and early sign-off; the layouts are left to make signoff
-ci: model-test bench eco1-model-test eco2-model-test eco2-bench eco3-model-test eco3-bench grade-ci-flow grade-equivalence \
-	grade-early
+CI_LOGS = build/ci
+CI_LANES = ci-bench-21 ci-bench-10-12 ci-grade
+CI_NARROW = $(shell threads=$$(( $(THREADS) / 4 )); echo $$(( threads > 0 ? threads : 1 )))
+CI_WIDE = $(shell threads=$$(( ($(THREADS) - $(CI_NARROW)) / 2 )); echo $$(( threads > 0 ? threads : 1 )))
+
+.PHONY: $(CI_LANES)
+
+ci: model-test eco1-model-test eco2-model-test eco3-model-test
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: threads $(CI_WIDE) for each bench lane and $(CI_NARROW) for the grade's, logs in $(CI_LOGS)"
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(CI_LANES)
+
+ci-bench-21 ci-bench-10-12: CI_THREADS = $(CI_WIDE)
+ci-grade: CI_THREADS = $(CI_NARROW)
+
+# The bench and early targets take no core count, so a lane puts -j in front of the configuration. The
+# grade's make hands its configuration on unquoted, hence the second quotes.
+CI_MAKE = $(MAKE) --output-sync=none THREADS=$(CI_THREADS)
+ci-bench-21: CI_LANE = $(CI_MAKE) eco3-bench ECO3_CONFIG='-j $(CI_THREADS) $(ECO3_CONFIG)'
+ci-bench-10-12: CI_LANE = $(CI_MAKE) bench SIGNOFF_CONFIG='-j $(CI_THREADS) $(SIGNOFF_CONFIG)' \
+	&& $(CI_MAKE) eco2-bench ECO2_CONFIG='-j $(CI_THREADS) $(ECO2_CONFIG)'
+ci-grade: CI_LANE = $(CI_MAKE) grade-ci-flow && $(CI_MAKE) grade-equivalence \
+	&& $(CI_MAKE) grade-early GRADE_CONFIG='"-j $(CI_THREADS) $(GRADE_CONFIG)"'
+
+# each lane runs into its own log, printed whole when the lane ends
+$(CI_LANES):
+	+@start=$$(date +%s); \
+	{ $(CI_LANE); } > $(CI_LOGS)/$@.log 2>&1; status=$$?; \
+	cat $(CI_LOGS)/$@.log; \
+	if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
+	echo "ci: $@ $$result in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$@.log"; \
+	exit $$status
 
 model-test:
 	python3 -m pytest -q model

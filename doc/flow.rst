@@ -44,9 +44,10 @@ Targets
 ==========================  ==============================================================================
 target                      result in ``build/``
 ==========================  ==============================================================================
-``make ci``                 the test command: the model tests of all four source sets, ``make bench``,
-                            ``make eco2-bench``, ``make eco3-bench``, then ``make grade-ci-flow``,
-                            ``make grade-equivalence`` and ``make grade-early``
+``make ci``                 the test command: the model tests of all four source sets, then three lanes
+                            side by side, ``make eco3-bench``, ``make bench`` and ``make eco2-bench``, and
+                            ``make grade-ci-flow``, ``make grade-equivalence`` and ``make grade-early``,
+                            with their logs in ``ci/``
 ``make model-test``         the reference model's tests
 ``make bench``              ``signoff`` on the 1.0 sources (lock, design, bench, coverage, mutants),
                             ``signoff_bench/``
