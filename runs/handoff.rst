@@ -282,3 +282,28 @@ Every interface lies within 1.6 ps of sign-off in both modes. Excerpt of
 
 As in 2.0, 33 port slacks whose path is not the worst at their end read up to 36.4 ps lower in the view
 (hwrite hold at SS), which is pessimistic for the chip level.
+
+2.2's hand-off
+~~~~~~~~~~~~~~
+
+Release 2.2 (ECO 4) changes cells, so its mask list is built without the rule that every cell stays
+(``HANDOFF_MASKS_SAME`` empty) and is compared with ``runs/eco4_masks.csv``. ``make handoff-eco4`` and
+``make handoff-eco4-check`` ran on 2.2's layout and on the parasitics of its recorded sign-off (layout of
+commit 85caf89 with the stage's supply rules, record 42f750a), at THREADS = 4, beside the release run, and
+passed. The abstract's 455 pins equal 2.0's, and every interface lies within 2.2 ps of sign-off in both
+modes. Excerpt of ``build/handoff_check_2_2/handoff_check.txt``:
+
+.. code-block:: text
+
+   455 of 455 pins equal in direction, layer and shape to those of build/handoff_1125/dugong_tae.lef, the same size
+   minimum period of clk_ch in func: SS 877.7, TT 698.5, FF 608.1 ps
+     interface                    check  SS                       TT                       FF
+                                            view sign-off apart ports    view sign-off apart ports    view sign-off apart ports
+     detector outputs             setup     17.8    17.7  +0.1  32    91.2    91.2  -0.0  32   132.9   132.9  +0.0  32
+     equalizer and strobe inputs  setup      4.2     3.6  +0.6  50   117.5   119.2  -1.7  50   177.5   179.2  -1.7  50
+     equalizer and strobe inputs  hold     256.7   255.8  +1.0  48   195.4   194.5  +0.9  48   158.2   156.0  +2.2  48
+   masks: 31 of 48 layers differ
+   masks: runs/eco4_masks.csv matches the list of build/handoff_2_2/dugong_tae.gds
+
+As before, 33 port slacks in func and 35 in shift whose path is not the worst at their end read up to
+36.6 ps lower in the view (hwrite hold at SS), which is pessimistic for the chip level.
