@@ -61,6 +61,12 @@ release 2.1, ECO 3     5fdc2ff   --release, PASS         +2.5       0          +
 ECO 4                  85caf89   ECO, detailed route     -5.8       -26.6      +10.9     3         0      54,900  56.0% util
 ECO 4 sign-off, grid   85caf89   whole sign-off, FAIL    n/a        n/a        n/a       n/a       n/a    54,900  56.0% util
 ECO 4 sign-off         42f750a   whole sign-off, PASS    +3.6       0          +7.0      0         0      54,900  56.0% util
+release 2.2, 1.0 part  42f750a   --release, PASS         +6.7       0          +2.2      15        0      52,417  57.7% util
+release 2.2, ECO 1     42f750a   --release, PASS         +6.7       0          +2.3      n/a       0      52,431  57.7% util
+release 2.2, ECO 2     42f750a   --release, PASS         +8.1       0          +6.3      n/a       0      52,481  57.7% util
+release 2.2, grade     42f750a   --release, PASS         +2.6       0          +6.5      0         0      55,598  59.9% util
+release 2.2, ECO 3     42f750a   --release, PASS         +2.5       0          +6.5      0         0      55,598  59.9% util
+release 2.2, ECO 4     42f750a   --release, PASS         +3.6       0          +7.0      0         0      54,900  56.0% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock

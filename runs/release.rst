@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 adds ECO 4 on the grade, a power and area recovery with no change of function: the power
+breakdown, the plan sessions and their review, the stage, its sign-off configuration and record, the
+kept-pad, spare and mask tables, 2.2's hand-off and CI in lanes (``runs/eco4.rst``). The files of 1.x, 2.0
+and 2.1 still build them exactly.
+
+The layouts of 1.0, the grade and ECO 3 were built in a fresh clone of commit 85caf89 with an empty build
+folder, ``make finish`` (11 minutes) beside ``make grade-eco`` and ``make eco3`` (21 minutes) at THREADS = 4
+each, while ECO 4's recorded sign-off ran in the work tree. The clone then took commit 42f750a, which adds
+the stage's supply rules, the ECO 4 configuration and the record, and ``make signoff`` ran there with
+``SIGNOFF_FLAGS=--release`` at THREADS = 8. It found the three layouts up to date, signed off 1.0 with its
+block checks, built ECO 1 and ECO 2 and signed each off with its checks, signed off the grade and ECO 3 with
+their checks, then built ECO 4's plan on ECO 3's sign-off parasitics and region report, the ECO and its GDS,
+and signed it off with its block checks. It took 184 minutes and ended with exit 0, beside the
+hand-off of 2.2 and a CI run in the work tree and another clone. Each whole sign-off was held to the release
+bars, and a separate ``signoff run --release`` was not repeated.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_1125_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       4 of 4 items passed, 256 s
+   PASS  equiv        6 of 6 items passed, 261 s
+   PASS  drc          3 of 3 items passed, 1030 s
+   PASS  gatesim      24 of 24 items passed, 1885 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_1125_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   idle_power: passed, standard cells idle 1.895 mW, full load 33.403 mW, 5.7 % (limit 18 %)
+   vt_mix: passed, SLVT 6.9 % of 54900 placed cells (limit 28 %)
+   pins: passed, same die, and every pin on the same layer, shape and place
+   every internal path holds at least +6 ps
+
+Every block check of the six layouts passed, each record check found its figures of ``runs/signoff.csv``
+again, and the lock passed in every configuration. The DEFs of 1.0, ECO 1, ECO 2, the grade's routed and
+closing-ECO layouts and ECO 3 are the same files as those of release 2.1's run, and the plan's decision
+files and ECO 4's DEF are the same as the work tree's (run 8 of ``runs/eco4.rst``).
+
+Closed in 2.2
+~~~~~~~~~~~~~
+
+* Idle power of the standard cells falls from 7.9% to 5.7% of full load and SLVT cells from 17.0% to 6.9%
+  of 54,900, power at the workload from 106.73 to 105.44 mW and cell area from 8,128.13 to 8,069.67 um2,
+  with setup at SS at +3.6 ps (2.1: +2.5 ps) and hold inside the block at +9.0 ps in func and +7.0 ps in
+  shift at FF.
+* 629 of the closing ECO's 661 hold pads leave, and each of the 32 that stay is listed with its end and
+  reason (``runs/eco4_kept_pads.csv``). 69 hold chain stages leave and 480 take LVT, and 27 buffers of the
+  ungated control and detector-port trees are resized.
+* CI runs its checks in three lanes side by side and took 14.2 and 17.1 minutes in clean clones beside
+  heavy runs, against 20.6 minutes at 2.1.
+
+Open at release 2.2
+~~~~~~~~~~~~~~~~~~~
+
+The items open at release 2.1 stay open, with these changes.
+
+* The grade's idle power, SLVT share and closing-ECO pads are no longer open.
+* Hold inside the block is +7.0 ps in shift, 1 ps above the chip-level margin, and the swaps leave within
+  extract at +11.3 ps, within grad at +11.4 ps and out of macros at +13.9 ps of setup at SS.
+* The leaf step's guard on the capture registers' clock held only the registers (review row P3), so
+  ``clkbuf_0_clk_control`` took BUFx12f in 2.2.
+* G8 stays open in every release. It needs an RTL change in new base layers.
+* Each grade sign-off takes 36 to 38 minutes, most of it the sweep's gate-level runs.
+
 Release 2.1
 -----------
 
