@@ -240,12 +240,15 @@ held steps meet it there and set grad_overrun, and their own sector starts no up
 after it is the case of a sector that ends at F + A + 120, below.
 
 When an update runs after the regions close, the gradient array's clock runs with it while the extractor's
-output stands still, and the array's sample history fills with the raw samples of the step at the output.
-The equalizer gradients of the held steps taken when the next window opens are then not specified. Their
-target gradients, the steps taken, the weights and grad_overrun are as above. This holds in both grades
-(review row G8). A metal-only change cannot remove it, because a hold enable on the 352 history registers
-needs far more cells than the grade's 476 spare cells in seven clusters (42 of them flops), so it needs new
-base layers.
+output stands still. The array's sample history shifts only with a step new to the array, so the held steps
+taken when the next window opens get the gradients, equalizer and target, of the same steps in one open
+window. Equalizer adaptation (CTRL 0x3) is therefore specified across a close.
+
+In releases 1.0 to 2.2 the history shifts at every edge of the array's clock and fills with the raw samples
+of the step at the output. The equalizer gradients of the held steps taken when the next window opens are
+then not specified there. Their target gradients, the steps taken, the weights and grad_overrun are as
+above (review row G8). Release 2.3 makes the change by ECO 5 in all layers, since the hold enable on the 352
+history registers needs far more cells than the grade's 476 spare cells.
 
 A sector whose end the gradient array registers at its last edge before the regions close (last in-sector
 det_valid in cycle F + A + 120) starts its update with the regions closed. That update meets the in-sector

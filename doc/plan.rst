@@ -196,8 +196,13 @@ The gradient array takes each in-sector step once, at the first edge of its cloc
 at the extractor's output. A step is new from the extractor's edge that puts it there until the array's
 clock has passed an edge with it there. The control group keeps this in ``grad_fresh``, on the ungated
 clock, and gives the array ``grad_new``. Only a new step is accumulated, and only a new step that meets a
-running update sets grad_overrun. The in-sector flags, the sector end and the sample history move on every
-edge of the array's clock.
+running update sets grad_overrun. The sample history shifts only with a new step, so it holds the raw samples
+of the last eleven steps taken whatever the array's clock does while the step stands still. The in-sector
+flags and the sector end move on every edge of the array's clock.
+
+Releases 1.0 to 2.2 shift the history on every edge of the array's clock (review row G8). There each edge
+that the array passes with the regions closed pushes the held step's samples again, and the equalizer
+gradients of the held steps taken when the next window opens are not specified.
 
 The array's region is open as align's, while the update runs, and while a sector end waits in the array.
 The update's region is open while a sector end waits as well, so a sector end that the array registers at
