@@ -203,6 +203,7 @@ include flow/eco2.mk
 include flow/grade_1125.mk
 include flow/eco3.mk
 include flow/eco4.mk
+include flow/eco5.mk
 include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk
