@@ -848,3 +848,109 @@ extraction and sign-off were not run, so every figure rests on 2.1's parasitics.
      - none
      - none
      - ``make eco4-checks``; ECO 4 sign-off (clocks, electrical)
+
+Review of ECO 5
+---------------
+
+The patch of ECO 5 (``eco/eco5/rtl.patch`` on the gradient array of 2.2's sources) and its netlist plan
+(``flow/eco5.tcl`` on 2.2's routed layout, with the log and cell lists of its plan step) were worked against the
+Gradient array, Update and Resets sections, the interface's broken sector timing and rows G3 and G5 to G9. The
+cases were worked from the RTL of the gradient array, its lanes, the control group's ``grad_new`` and
+``grad_fresh`` and the gate wrapper's ``ran`` register. No simulation was run in this review, on the patch or on
+2.2, so every functional row below rests on reading the RTL and none of its outcomes was seen in a run. The
+timing and power figures are those of the plan step's log, taken on sign-off's parasitics of 2.2 with the new
+nets unextracted. Routing, extraction, equivalence and sign-off of the ECO were not run.
+
+The patch changes only the enable of the 352 history registers (11 steps of 16 bits for each reader). No take,
+weight, overrun, in-sector flag or sector end reads the history, so every step count, accumulator clear and flag
+of 2.2 is kept by construction, and only the equalizer sums of steps taken after an array edge without a new
+step can change. ``grad_new`` is ``ran_extract | (grad_fresh & ~ran_grad)``. While the extractor's clock runs,
+``ran_extract`` is set at every array edge that follows it, so with the regions open the history shifts at every
+edge as in 2.2. The lanes take the history into ``sum_q`` at the edge after the take, together with the event's
+signs, so the history is read before any later shift and the patch moves no position of the sample line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - No fault found by reading, not simulated. G5's case (L = F + A + 105, next sector 11 cycles later, update
+       running at the close) and G8's strobe case, with CTRL 0x3. The step held at the extractor's output is new
+       at the array's first edge after the close, so the history shifts once with its samples and the step sets
+       grad_overrun as in 2.2. At the later update edges ``grad_fresh`` is clear and ``ran_extract`` low, so the
+       history holds, where 2.2 pushed the held step's samples at each of them. When the window opens the four
+       steps in the extractor's stages each shift it once, so their windows hold the same eleven steps as in one
+       open window. Their target gradients, weights and counts are 2.2's. The 1.2 run of G8 that found the
+       equalizer shadows 1 to 4 LSB off the model was not repeated on the patch.
+     - none
+     - none
+     - grad adapts the target only (CTRL 0x2). No run in this review takes CTRL 0x3 across a close (open).
+   * - V2
+     - No fault found by reading, not simulated. Regions closed for 1 to 4 edges with steps in flight (G6), and
+       a reopen with a step held at the output (G7). The array's and the extractor's clocks stop at the same edge,
+       so in both releases the history does not move while they are stopped. At the first edge after the reopen
+       the held step is new through ``grad_fresh``, and at every later edge through ``ran_extract``, so the
+       history shifts at exactly the edges at which 2.2's shifts and holds the same samples. The patch touches no
+       take or flag, so the step counts of G6 and G7 (212 steps in G7's case) are 2.2's.
+     - none
+     - none
+     - held and lead count the steps, on the patch as on 2.2 (not run in this review)
+   * - V3
+     - No fault found by reading, not simulated. A clk_ch reset with the regions closed and an update running.
+       The history registers have no reset in either release. While ch_in_reset is set every region is open, so
+       from the second edge of the reset ``ran_extract`` is set and the history shifts at every edge, as in 2.2,
+       and fills with whatever the extractor's output holds. The reset lasts at least the echo through two hclk
+       synchronizer stages, more than the eleven edges that refill the history, so both releases leave it with
+       the same contents. At most the first reset edge differs, where ``ran_extract`` is still low and 2.3 holds.
+       After the reset the regions close, the reset clears ``grad_fresh``, and the history holds in both releases
+       because neither clock runs. A window's 16-cycle lead then shifts it at least eleven times before the first
+       step is taken, so open and closed regions give the same gradients as 2.2.
+     - none
+     - none
+     - reset_ch, with the regions open only (G3)
+   * - V4
+     - No fault found by reading, not simulated. Sector ends at L = F + A + 118 to 122 (G9) with CTRL 0x3. Every
+       in-sector step of such a sector is taken while the regions are open, because the step at the extractor's
+       output at the close is that of cycle F + A + 124, after L. The history therefore matters only for the steps
+       after L, which are out of sector unless the next sector starts within a few cycles (V1). The sector's own
+       update reads the accumulators that 2.2 reads. While the array's clock runs for the waiting sector end and
+       the update, the history holds in 2.3 and fills with the held step in 2.2, which changes no accumulator of
+       this sector.
+     - none
+     - none
+     - sweep (2.1 bench) adapts with the reset configuration. No run in this review repeats it on the patch.
+   * - V5
+     - No fault, from the plan script and its cell lists. The plan rewires only the D pin of each history
+       register, so SI, SE and the chain order are unchanged, and in shift the scan multiplexer inside the flop
+       ignores D and the enable. The reviewed plan removed 66 cells (48 INVx1 and 18 HB1xp67) whose output lost
+       every load, none of them on a scan net, and after V6 the plan removes none. In capture ``ran`` is ``en_q``, since the wrapper's test enable
+       is scan_en, so the enable is functional and the multiplexer's hold side stays testable.
+     - none
+     - none
+     - the scan shift simulation of the ECO's netlist (not run in this review)
+   * - V6
+     - The plan's placed state fails setup at SS in func. Its corner report reads -31.2 ps worst and -956.2 ps
+       total over 68 ends, against +9.6 ps and no failing end before the edit. The history D pins themselves keep
+       +206.2 ps (worst path from ``u_cg_extract.ran``, +614.0 ps before), and ``grad_new`` arrives at 462.9 ps.
+       The log does not name the 68 ends. The edit adds the OAI21 and OA21 copies as loads on the three nets
+       that feed ``grad_new``, and the log warns that ``_009923_`` lost its parasitics to estimates, so paths
+       through those nets or the re-estimated wires are the likely cause, but this was not traced. The script
+       checks and mends only the history D pins (hold only), so the ECO as planned would route with those ends
+       failing. Hold at the history D pins falls from +11.9 / +9.9 ps to +10.2 / +8.2 ps at FF (func / shift),
+       and the corners' worst hold stays +9.0 / +7.0 ps. The new nets have no parasitics in these figures. Power
+       moves from 1.916 to 1.917 mW idle and 33.354 to 33.440 mW under the workload (idle share 5.73 %, limit
+       18 %), with the old activity files, which do not annotate the new cells.
+     - major
+     - The plan step now lists every failing end of each scene and the ECO stops on any. The 68 ends were
+       the lanes' ``sum_q`` registers, each path starting at a history register's QN, which had taken the
+       AOI22's two inputs (its own and the next stage's). The history now takes an AO22 whose data input is
+       the old D net and whose hold input comes from the inverter on the register's QN with the most setup
+       slack, so no QN net takes a load (16 registers with no such inverter get one of their own). The 7 ends
+       still failing behind the loaded inverters were given back by 18 standing cells on those paths taking
+       the SLVT master of the same footprint. The plan then reads no failing end in any scene.
+     - ``make eco5-plan`` (``build/eco5/plan/failing.txt``), and the ECO's sign-off (runs/eco5.rst)
