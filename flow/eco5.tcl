@@ -298,33 +298,44 @@ foreach reader {0 1} {
             hook $cell_n A $trunk_n
             hook $cell_n Y $local_n
 
-            # each register's D from an AOI22 beside it: en & ~d | ~en & ~q, inverted
+            # each register's D from an AO22 beside it, en & d | en_n & q, with q taken from the inverter on
+            # its QN whose output has the most setup slack. The QN nets start the lanes' paths, which are
+            # the array's slowest, so they take no load.
             foreach inst $members {
                 set d [pin_net $inst D]
-                lassign [behind_buffers $d] source inverted
+                set q ""
+                set best -1e9
+                foreach iterm [[pin_net $inst QN] getITerms] {
+                    set load [$iterm getInst]
+                    if {$load eq $inst || ![string match INV* [[$load getMaster] getName]]} {
+                        continue
+                    }
+                    set slack [get_property [get_pins [string map {[ \\[ ] \\]} [$load getName]]/Y] slack_max]
+                    if {$slack > $best} {
+                        set best $slack
+                        set q [pin_net $load Y]
+                    }
+                }
                 lassign [$inst getLocation] x y
                 set name [$inst getName]
                 regsub {\$.*} $name {} name
                 regsub -all {[^A-Za-z0-9]+} $name _ name
                 set name [string trim $name _]
-                if {!$inverted} {
+                if {$q eq ""} {
                     set invert [add_cell $::env(ECO5_INV_CELL) eco5_inv_$name $x $y]
-                    set source [add_net eco5_dn_$name]
-                    hook $invert A $d
-                    hook $invert Y $source
+                    set q [add_net eco5_q_$name]
+                    hook $invert A [pin_net $inst QN]
+                    hook $invert Y $q
                 }
                 set mux [add_cell $::env(ECO5_MUX_CELL) eco5_mux_$name $x $y]
                 set next [add_net eco5_d_$name]
-                hook $mux A1 $local
-                hook $mux A2 $source
-                hook $mux B1 $local_n
-                hook $mux B2 [pin_net $inst QN]
-                hook $mux Y $next
-                if {$inverted} {
-                    lappend released [$d getName]
-                }
                 set iterm [$inst findITerm D]
                 $iterm disconnect
+                hook $mux A1 $local
+                hook $mux A2 $d
+                hook $mux B1 $local_n
+                hook $mux B2 $q
+                hook $mux Y $next
                 $iterm connect $next
             }
             incr groups
@@ -428,10 +439,65 @@ foreach net {eco5_en eco5_en_n eco5_en_0 eco5_en_g0} {
 }
 report_corners eco5_placed
 
+# setup that the new loads take from the lanes' paths, given back by standing cells on the worst path
+# taking the SLVT master of the same footprint, from the start of the path
+set resized {}
+set target $::env(ECO5_SETUP_MIN)
+for {set round 0} {$round < 40} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -corner func_ss -group_path_count 1 -sort_by_slack] 0]
+    if {[sta::time_sta_ui [$path slack]] >= $target} {
+        break
+    }
+    set swapped 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {DFF|SDF|ICG|FA|HA} $master] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+            continue
+        }
+        replace_cell $cell [get_lib_cells */${base}_ASAP7_75t_SL]
+        lappend resized "[get_full_name $cell] $master ${base}_ASAP7_75t_SL"
+        set swapped 1
+        break
+    }
+    if {!$swapped} {
+        break
+    }
+}
+set report [open $out/resized.txt w]
+puts $report [join $resized \n]
+close $report
+puts "eco5: [llength $resized] standing cells take SLVT for setup"
+
+# every end that fails in a scene after the edit, with its startpoint and the worst path's nets
+set report [open $out/failing.txt w]
+set failing 0
+foreach scene $scenes {
+    foreach delay {max min} {
+        foreach path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            puts $report [format "%s %s %.1f %s from %s" $scene $delay [sta::time_sta_ui [$path slack]] \
+                [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+            incr failing
+        }
+    }
+}
+close $report
+report_checks -path_delay max -corner func_ss -fields {cap fanout} -digits 1 > $out/reports/worst_setup.rpt
+puts "eco5: $failing ends fail after the edit"
+
 if {$step eq "plan"} {
     puts [power_line placed]
     write_db $out/placed.odb
     exit 0
+}
+
+if {$failing} {
+    stop "$failing ends fail after the edit, see $out/failing.txt"
 }
 
 # hold of the new paths at the fast corner, mended with a delay cell in front of a D pin where it falls

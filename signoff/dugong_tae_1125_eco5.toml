@@ -76,37 +76,38 @@ scheme = "qualified"
 from = ["u_ctrl.x_maint_rdata", "u_ctrl.x_maint_aborted"]
 reason = "maintenance answer: the read data and the aborted flag are held while the acknowledge is high, and hclk takes them only on the synchronized acknowledge"
 
-# ECO 5 on 2.2's layout in all layers: an AOI22 beside each of the 352 history registers holds it unless the
-# step is new, with its enable tree and the inverters and hold buffers that it leaves without loads removed.
-# Standing cells stay locked while the new ones are legalized, and the clock tree keeps its nets and sinks.
+# ECO 5 on 2.2's layout in all layers: an AO22 beside each of the 352 history registers holds it unless the
+# step is new, with its enable tree, and standing cells on the lanes' slowest paths take SLVT masters of the
+# same footprint. Standing cells stay locked while the new ones are legalized, and the clock tree keeps its
+# nets and sinks.
 [frozen]
 start = "build/eco4/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a functional change on 2.2's routed layout: every cell that stays keeps its place, and the outline and pins are 2.0's"
 
 # the plan's estimates (build/eco5/plan) on 2.2's figures: 105.44 mW and 8,069.67 um2 at sign-off, plus
-# 0.09 mW of new cells at the workload with 0.07 mW for the new nets' wires, which the plan does not see,
-# and 31.77 um2 of cells
+# 0.11 mW of new cells at the workload with 0.07 mW for the new nets' wires, which the plan does not see,
+# and 51.02 um2 of cells
 [[goal]]
 figure = "power_mw"
-max = 105.60
+max = 105.62
 
 [[goal]]
 figure = "cell_area_um2"
-max = 8101.44
+max = 8120.69
 
-# the plan's counts: 352 AOI22, 54 enable cells, 48 inverters and 18 hold buffers left without loads
+# the plan's counts: 352 AO22, 16 inverters and 54 enable cells added, 18 SLVT swaps
 [[goal]]
 figure = "cells_added"
-max = 406
+max = 422
 
 [[goal]]
 figure = "cells_removed"
-max = 66
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 18
 
 [[goal]]
 figure = "cells_moved"
