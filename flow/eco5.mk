@@ -111,8 +111,10 @@ $(ECO5_FLOW)/final.gds: $(ECO5_FLOW)/final.odb flow/gds_merge.py
 # the ECO's netlist against the 2.3 RTL, in the functional mode, with the stages of 2.3's synthesis
 .PHONY: eco5-equivalence eco5-equivalence-22
 
+ECO5_EQUIV_HINTS ?= $(ECO5_FLOW)
+
 eco5-equivalence: $(ECO5_FLOW)/final.odb $(ECO5_FLOW)/1_synth.v tools/eqcheck.sh tools/eqcheck_netlist.tcl
-	EQUIV_BUILD=$(ECO5)/equivalence FLOW_BUILD=$(ECO5_FLOW) EQUIV_NETLIST_IN=$(ECO5_FLOW)/final.v \
+	EQUIV_BUILD=$(ECO5)/equivalence FLOW_BUILD=$(ECO5_EQUIV_HINTS) EQUIV_NETLIST_IN=$(ECO5_FLOW)/final.v \
 		RTL_FILES="$(ECO5_RTL)" bash tools/eqcheck.sh
 
 # the same netlist against 2.2's RTL must fail, and only at the history registers' next state
