@@ -204,6 +204,7 @@ include flow/grade_1125.mk
 include flow/eco3.mk
 include flow/eco4.mk
 include flow/eco5.mk
+include flow/eco5_bench.mk
 include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk

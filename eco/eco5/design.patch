@@ -45,7 +45,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -54,9 +54,9 @@
+@@ -54,13 +54,14 @@
    "bench": {
      "top": "tb_dugong_tae",
      "files": [
@@ -58,7 +58,13 @@
      ],
      "inc": [],
      "data": [
-@@ -79,7 +79,7 @@
+-      "tests/cases"
++      "tests/cases",
++      "build/eco5/src/tests/cases"
+     ],
+     "timescale": "1ns/1ps",
+     "plusargs": [
+@@ -79,7 +80,7 @@
      ]
    },
    "spec": "doc/plan.rst",
