@@ -65,6 +65,7 @@ eco5-base:
 # reader and a buffer pair for each group of about 16 registers. The plan step stops after placement and
 # gives the new paths' timing and the power on sign-off's parasitics of 2.2.
 ECO5_BASE_DB = $(ECO4_FLOW)/final.odb
+ECO5_BASE_DEF = $(ECO4_FLOW)/final.def
 ECO5_BASE_SIGNOFF = $(ECO4_SIGNOFF_OUT)
 export ECO5_ROOT_CELL ?= OAI21x1_ASAP7_75t_R
 export ECO5_ROOT_N_CELL ?= OA21x2_ASAP7_75t_R
@@ -123,3 +124,53 @@ eco5-equivalence-22: $(ECO5_FLOW)/final.odb $(ECO3_FLOW)/1_synth.v tools/eqcheck
 		RTL_FILES="$(ECO3_RTL)" bash tools/eqcheck.sh > $(ECO5)/equivalence_22.log 2>&1; \
 	status=$$?; tail -3 $(ECO5)/equivalence_22.log; \
 	python3 report/eco5_failing_points.py $(ECO5)/equivalence_22/report.json $$status
+
+# the ECO's sign-off, then the grade's block checks, the pins against 2.0's, the regional clocks with 2.3's
+# sources on the RTL and the routed netlist, the region report, and the path classes with their change from
+# 2.2, on the ECO's layout and sign-off's parasitics of it. Utilization is judged at placement.
+ECO5_SIGNOFF_OUT ?= build/signoff/dugong_tae_1125_eco5
+ECO5_FINAL_DB = $(ECO5_FLOW)/final.odb
+ECO5_CHECKS = DESIGN_JSON=$(ECO5_SRC)/design.json CHECK_RTL="$(ECO5_RTL)" SDC_FUNC=$(GRADE_SDC_FUNC) \
+	SCAN_DESIGN=$(ECO5_FINAL_DB) SCAN_REPORT=$(GRADE_FLOW)/reports/3_1_scan_chains.rpt GATING_DESIGN=$(ECO5_FINAL_DB) \
+	VT_DEF=$(ECO5_FLOW)/final.def UTILIZATION_DEF=$(GRADE_FLOW)/3_3_place_dp.def CLOCK_TREE_DESIGN=$(ECO5_FINAL_DB) \
+	CLOCK_TREE_SPEF=$(ECO5_SIGNOFF_OUT)/parasitics/SS.spef IDLE_POWER_DESIGN=$(ECO5_FINAL_DB) \
+	IDLE_POWER_SPEF=$(ECO5_SIGNOFF_OUT)/parasitics/SS.spef WORKLOAD_PLUSARGS=+period_ns=0.889 \
+	PINS_REFERENCE=$(GRADE_FLOW)/eco_final.def PINS_DEF=$(ECO5_FLOW)/final.def CHECKS_BUILD=build/checks_eco5
+ECO5_CLOCKS = REGION_CLOCKS_SOURCE=$(ECO5_SRC) REGION_CLOCKS_RELEASE=2.1
+ECO5_REGIONS = REGION_REPORT=build/report_eco5 REGION_DESIGN=$(ECO5_FINAL_DB) SDC_FUNC=$(GRADE_SDC_FUNC) \
+	REGION_SPEF_SS=$(ECO5_SIGNOFF_OUT)/parasitics/SS.spef REGION_SPEF_FF=$(ECO5_SIGNOFF_OUT)/parasitics/FF.spef \
+	REGION_IDLE_SAIF=build/checks_eco5/idle_power/$(IDLE_WINDOW).saif \
+	REGION_BUSY_SAIF=build/checks_eco5/idle_power/$(BUSY_WINDOW).saif
+
+.PHONY: eco5-signoff eco5-checks eco5-spares
+
+eco5-signoff: $(ECO5_FLOW)/final.gds $(ECO5_FLOW)/1_synth.v
+	status=0; \
+	signoff run $(ECO5_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO5_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco5-checks || status=1; \
+	exit $$status
+
+eco5-checks: $(ECO5_SRC)/.patched
+	status=0; \
+	$(MAKE) checks pins $(ECO5_CHECKS) || status=1; \
+	$(MAKE) region_clocks $(ECO5_CLOCKS) CHECKS_BUILD=build/checks_eco5/rtl || status=1; \
+	$(MAKE) region_clocks $(ECO5_CLOCKS) REGION_CLOCKS_DESIGN=$(ECO5_FLOW)/final.v CHECKS_BUILD=build/checks_eco5/routed \
+		|| status=1; \
+	$(MAKE) region-report $(ECO5_REGIONS) || status=1; \
+	$(MAKE) path-classes SDC_FUNC=$(GRADE_SDC_FUNC) PATHS_DB=$(ECO5_FINAL_DB) PATHS_SIGNOFF=$(ECO5_SIGNOFF_OUT) \
+		PATHS_BUILD=build/paths_eco5 || status=1; \
+	python3 report/slack_gap.py build/paths_eco4 build/paths_eco5 build/paths_eco5/against_2_2.txt 2.2 2.3 || status=1; \
+	exit $$status
+
+eco5-spares: report/spares.py
+	python3 report/spares.py $(ECO5_FLOW)/final.def runs/eco5_spares.csv
+
+# the ECO's layout with its new cells, the standing cells it moved and those it gave SLVT masters marked
+.PHONY: eco5-picture
+
+eco5-picture: report/eco5_picture.tcl $(ECO5_FLOW)/final.odb
+	python3 report/eco5_moved.py $(ECO5_BASE_DEF) $(ECO5_FLOW)/final.def $(ECO5_FLOW)/added.txt $(ECO5_FLOW)/moved.txt
+	PICTURE_DEF=$(ECO5_FLOW)/final.def PICTURE_PNG=runs/eco5.png PICTURE_RESOLUTION=0.1 \
+		PICTURE_ADDED=$(ECO5_FLOW)/added.txt PICTURE_MOVED=$(ECO5_FLOW)/moved.txt PICTURE_RESIZED=$(ECO5_FLOW)/resized.txt \
+		$(PICTURE_RUN) report/eco5_picture.tcl > $(ECO5_FLOW)/logs/picture.log 2>&1
+	grep '^eco5-picture:' $(ECO5_FLOW)/logs/picture.log

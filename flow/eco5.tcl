@@ -291,8 +291,8 @@ foreach reader {0 1} {
             lassign [centre $members] x y
             set local [add_net eco5_en_g$groups]
             set local_n [add_net eco5_en_n_g$groups]
-            set cell [add_cell $::env(ECO5_GROUP_CELL) eco5_en_g$groups $x $y]
-            set cell_n [add_cell $::env(ECO5_GROUP_CELL) eco5_en_n_g$groups $x $y]
+            set cell [add_cell $::env(ECO5_GROUP_CELL) eco5_en_buffer_g$groups $x $y]
+            set cell_n [add_cell $::env(ECO5_GROUP_CELL) eco5_en_n_buffer_g$groups $x $y]
             hook $cell A $trunk
             hook $cell Y $local
             hook $cell_n A $trunk_n
