@@ -52,7 +52,7 @@ ECO4_HANDOFF = HANDOFF=build/handoff_2_2 HANDOFF_CHECK=build/handoff_check_2_2 H
 	HANDOFF_DEF=$(ECO4_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
 	HANDOFF_MASKS_FROM=$(ECO3_GDS) MASKS_OUT=runs/eco4_masks.csv HANDOFF_MASKS_SAME=
 
-.PHONY: handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check masks masks-eco4
+.PHONY: handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check masks masks-eco4 masks-eco5
 
 handoff:
 	$(MAKE) handoff-views
@@ -91,6 +91,9 @@ masks: report/masks.py
 
 masks-eco4: report/masks.py
 	$(MASKS_RUN) --command "make masks-eco4" $(ECO3_GDS) $(ECO4_FLOW)/final.gds runs/eco4_masks.csv
+
+masks-eco5: report/masks.py
+	$(MASKS_RUN) --command "make masks-eco5" $(ECO4_FLOW)/final.gds $(ECO5_FLOW)/final.gds runs/eco5_masks.csv
 
 handoff-views: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_TT) $(HANDOFF_SPEF_FF) \
 		flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_session.tcl $(SDC_FUNC) $(SDC_SHIFT)

@@ -67,6 +67,8 @@ release 2.2, ECO 2     42f750a   --release, PASS         +8.1       0          +
 release 2.2, grade     42f750a   --release, PASS         +2.6       0          +6.5      0         0      55,598  59.9% util
 release 2.2, ECO 3     42f750a   --release, PASS         +2.5       0          +6.5      0         0      55,598  59.9% util
 release 2.2, ECO 4     42f750a   --release, PASS         +3.6       0          +7.0      0         0      54,900  56.0% util
+ECO 5                  0e41cd3   ECO, detailed route     -7.7       -147.0     +10.9     n/a       0      55,322  59.9% util
+ECO 5 sign-off         0e41cd3   whole sign-off, FAIL    +3.5       0          +7.0      0         0      55,322  59.9% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -103,6 +105,8 @@ record                             decided
                                    the mask list
 ``eco4.rst``                       ECO 4: power and area recovery on 2.1's layout: power by class,
                                    plan, sign-off, before and after, port windows and the mask list
+``eco5.rst``                       ECO 5: the history moves only with a new step, in all layers on
+                                   2.2's layout: the two forms, runs, sign-off, G8 cases, mask list
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -136,3 +140,10 @@ on no supply net), and the layout of the passing one differs from it only in the
 ``eco4_spares.csv``, ``eco4_kept_pads.csv`` and ``eco4_masks.csv`` come from ``make eco4-spares``,
 ``make eco4-kept-pads`` and ``make masks-eco4``.
 
+The ECO 5 rows ran on the layout of commit 0e41cd3 in its work tree. The first row is the flow's own
+extraction in a session of both corners, which reads 2.2's layout at -5.8 ps where sign-off reads +3.6 ps;
+the ECO routes only the touched nets, so it has no overflow of its own. Utilization is sign-off's figure.
+The sign-off failed on the equivalence proof, which left 85 lane registers undecided, and on the record,
+which was not written (``eco5.rst``). ``eco5.png`` shows the routed layout with the history multiplexers,
+the enable cells and the SLVT swaps marked, ``eco5_spares.csv`` and ``eco5_masks.csv`` come from
+``make eco5-spares`` and ``make masks-eco5``.

@@ -90,7 +90,7 @@ Runs
 =====  ==========================================================  ==========================================
 run    change                                                      result
 =====  ==========================================================  ==========================================
-plan   AOI22 per register on its own and the previous             func setup at SS -31.2 ps over 68 ends,
+plan   AOI22 per register on its own and the previous              func setup at SS -31.2 ps over 68 ends,
        register's QN, 66 dead cells removed                        all lanes' ``sum_q`` from history QN
                                                                    (review row V6)
 plan   AO22 per register, ``q`` from the inverter on QN with the   7 ends at -1.7 to -16.5 ps, behind the
@@ -98,10 +98,95 @@ plan   AO22 per register, ``q`` from the inverter on QN with the   7 ends at -1.
 plan   as above, with 18 standing cells on the worst paths to      no failing end in any scene
        SLVT
 ECO    the last plan, routed (``make eco5``)                       0 router violations, 859 nets routed anew,
-                                                                   0 delay cells
+                                                                   0 delay cells. Sign-off: 48 group nets
+                                                                   without parasitics, since each group
+                                                                   buffer had its net's name
+ECO    group buffers renamed                                       0 router violations, sign-off FAIL on
+                                                                   equiv (undecided) and record only
 =====  ==========================================================  ==========================================
 
 On the flow's extraction the routed ECO reads -7.7 ps of func setup at SS over 49 ends, where 2.2's
 routed layout reads -5.8 ps over 18 ends on the same extraction and +3.6 ps at sign-off. Hold at FF reads
 +12.9 ps in func and +10.9 ps in shift, as 2.2 does, and the history D pins keep +220.4 ps of setup and
 +34.4 / +32.4 ps of hold.
+
+Sign-off
+--------
+
+``signoff run signoff/dugong_tae_1125_eco5.toml -j 8``, on the second ECO run's layout, without
+``--record``::
+
+   PASS  frozen       4 of 4 items passed, 142 s
+   PASS  parasitics   3 of 3 items passed, 154 s
+   PASS  slack        36 of 36 items passed, 158 s
+   PASS  bench        17 of 17 items passed, 218 s
+   PASS  gatesim      24 of 24 items passed, 1706 s
+   ERROR equiv        5 of 6 items passed, 2015 s
+           error registers: 85 of 7474 registers' next states are undecided: u_grad.g_reader[0].g_tap[1].u_lane.product_q[10], ...
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL dugong_tae_1125_eco5 (not signed off): 28 passed; failed: equiv, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, with lock, design, coverage, mutants, rtl, structure, crossings, electrical,
+corners, clocks, sdc, constrained, power, ir, drc and lvs among them. The proof left the next state of 85
+lane registers (``product_q`` of the lanes) undecided, which is no difference found but is not a pass. The
+project's own proof (``make eco5-equivalence``) ended INCONCLUSIVE the same way, with no relation found
+between the registers, with 2.3's synthesis stages as hints in 300 s, with 2.2's in 300 s and with 2.3's
+in 1,500 s. 2.3's own synthesis is proved EQUIVALENT to 2.3's RTL in about a minute by the same script, and
+2.2's routed netlist to 2.2's RTL in under a minute. The layout keeps 2.2's synthesis of the lanes, while
+the proof's reference for the layout is 2.3's synthesis, so the lanes' adders are matched against a
+different structure. The record row was not written, since the run did not pass.
+
+Before and after
+----------------
+
+=====================================  ============================  ============================
+figure                                 2.2 (sign-off, record)        2.3 (sign-off above)
+=====================================  ============================  ============================
+setup at SS, func                      +3.6 ps                       +3.5 ps
+hold at FF, func / shift               +9.0 / +7.0 ps                +9.0 / +7.0 ps
+power at the workload                  105.44 mW                     105.58 mW (goal 105.62)
+cell area                              8,069.67 um2                  8,120.68 um2 (goal 8,120.69)
+placed cells                           54,900                        55,322
+cells added, removed, resized, moved   n/a                           422, 0, 18, 0 (goals)
+nets routed again                      n/a                           941
+static IR drop (est.)                  2.14%                         2.14%
+idle power (``make idle_power``)       5.7%, 1.895 of 33.403 mW      5.7%, 1.896 of 33.518 mW
+SLVT share (``make vt_mix``)           6.9%                          6.9%
+clk_ch flops behind the gates          95.6% of 7,253                95.6% of 7,253
+lines, branches, mutants               99.9%, 99.6%, 30/30           99.9%, 99.6%, 30/30 (2.3 bench)
+=====================================  ============================  ============================
+
+G8 cases
+--------
+
+The four G8 cases of the 2.3 bench (``make eco5-g8-22`` and ``make eco5-g8-23``), each against the model:
+
+=============  ====================================  ===========  ================  ===========  =============
+case           what                                  2.2 RTL      2.2 routed        2.3 RTL      2.3 routed
+=============  ====================================  ===========  ================  ===========  =============
+grad_eq        ``grad`` with CTRL 0x3                FAILED (16)  FAILED (16)       passed       passed
+overrun_eq     G5's case                             FAILED (21)  FAILED (21)       passed       passed
+strobe_eq_4    G8's strobe case, next sector at L+5  FAILED (20)  FAILED (20)       passed       passed
+strobe_eq_5    the same at L+6                       FAILED (21)  FAILED (21)       passed       passed
+=============  ====================================  ===========  ================  ===========  =============
+
+The counts are the cases' error lines. The 2.3 routed column ran on the second ECO run's netlist, the one
+signed off above. On 2.2 the equalizer shadows came out 1 to 4 LSB
+off the model. Sign-off's gate-level runs of the 2.3 bench on the routed netlist passed as well.
+
+Not checked
+-----------
+
+* The routed netlist is not proved equivalent to 2.3's RTL (above), and ``make eco5-equivalence-22`` was not
+  run, so the proof that only the history's next state differs from 2.2 is missing.
+* ``make eco5-checks`` was not run as a whole. ``idle_power``, ``vt_mix`` and ``gating_share`` ran on the
+  layout and sign-off's parasitics of it. Reset,
+  scan shift, clock tree, the pins against 2.0's, the regional clocks, the region report and the path
+  classes against 2.2 did not run.
+* The hand-off views of 2.3 were not built, and release 2.3's clean-clone run of seven configurations did
+  not run.
+* The plan's timing had the new nets unextracted, and the flow's extraction reads 2.3's routed layout at
+  -7.7 ps of func setup at SS (49 ends) where sign-off reads +3.5 ps.
+* ``runs/eco5_masks.csv`` (``make masks-eco5``) compares 2.2's and 2.3's GDS layer by layer, and
+  ``runs/eco5_spares.csv`` is 2.2's table, all 476 spare cells where they were.
