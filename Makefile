@@ -83,27 +83,27 @@ early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
 # continuous integration: the model tests, then three lanes side by side whose threads add up to THREADS,
-# for the bench of 2.1, for those of 1.0 and 1.2 in turn, and for the 1.125 GHz grade's flow through global
+# for the bench of 2.3, for those of 1.0 and 1.2 in turn, and for the 1.125 GHz grade's flow through global
 # placement, its equivalence proof and early sign-off; the layouts are left to make signoff
 CI_LOGS = build/ci
-CI_LANES = ci-bench-21 ci-bench-10-12 ci-grade
+CI_LANES = ci-bench-23 ci-bench-10-12 ci-grade
 CI_NARROW = $(shell threads=$$(( $(THREADS) / 4 )); echo $$(( threads > 0 ? threads : 1 )))
 CI_WIDE = $(shell threads=$$(( ($(THREADS) - $(CI_NARROW)) / 2 )); echo $$(( threads > 0 ? threads : 1 )))
 
 .PHONY: $(CI_LANES)
 
-ci: model-test eco1-model-test eco2-model-test eco3-model-test
+ci: model-test eco1-model-test eco2-model-test eco3-model-test eco5-model-test
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: threads $(CI_WIDE) for each bench lane and $(CI_NARROW) for the grade's, logs in $(CI_LOGS)"
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(CI_LANES)
 
-ci-bench-21 ci-bench-10-12: CI_THREADS = $(CI_WIDE)
+ci-bench-23 ci-bench-10-12: CI_THREADS = $(CI_WIDE)
 ci-grade: CI_THREADS = $(CI_NARROW)
 
 # The bench and early targets take no core count, so a lane puts -j in front of the configuration. The
 # grade's make hands its configuration on unquoted, hence the second quotes.
 CI_MAKE = $(MAKE) --output-sync=none THREADS=$(CI_THREADS)
-ci-bench-21: CI_LANE = $(CI_MAKE) eco3-bench ECO3_CONFIG='-j $(CI_THREADS) $(ECO3_CONFIG)'
+ci-bench-23: CI_LANE = $(CI_MAKE) eco5-bench ECO5_CONFIG='-j $(CI_THREADS) $(ECO5_CONFIG)'
 ci-bench-10-12: CI_LANE = $(CI_MAKE) bench SIGNOFF_CONFIG='-j $(CI_THREADS) $(SIGNOFF_CONFIG)' \
 	&& $(CI_MAKE) eco2-bench ECO2_CONFIG='-j $(CI_THREADS) $(ECO2_CONFIG)'
 ci-grade: CI_LANE = $(CI_MAKE) grade-ci-flow && $(CI_MAKE) grade-equivalence \
