@@ -23,6 +23,9 @@ layers V3 to M9. Release 2.2 is ECO 4 on 2.1's routed database (``flow/eco4.mk``
 function: a plan in sessions of one mode and corner on 2.1's sign-off parasitics picks threshold swaps,
 closing-ECO pads and hold chain stages to remove and clock buffers to resize, and the ECO stage applies
 them and routes the touched nets again with every other wire in place.
+Release 2.3 is ECO 5 on 2.2's routed database in all layers (``flow/eco5.mk``): an AO22 beside each
+history register, its enable tree, and SLVT masters for standing cells on the lanes' slowest paths, with
+the new cells legalized around locked standing cells and their nets routed again.
 
 =======  ====================  ===========================================  =====================================
 release  make target           layout in ``build/``                         sign-off configuration
@@ -33,6 +36,7 @@ release  make target           layout in ``build/``                         sign
 2.0      ``make grade-eco``    ``grade_1125/flow/eco_final.gds``            ``signoff/dugong_tae_1125.toml``
 2.1      ``make eco3``         ``eco3/flow/final.gds``                      ``signoff/dugong_tae_1125_eco3.toml``
 2.2      ``make eco4``         ``eco4/flow/final.gds``                      ``signoff/dugong_tae_1125_eco4.toml``
+2.3      ``make eco5``         ``eco5/flow/final.gds``                      ``signoff/dugong_tae_1125_eco5.toml``
 =======  ====================  ===========================================  =====================================
 
 The limits are ``signoff/dugong_tae.limits.toml`` for 1.x and ``signoff/dugong_tae_1125.limits.toml`` for
@@ -121,6 +125,18 @@ target                      result in ``build/``
 ``make eco4-picture``       ``runs/eco4.png``, 2.1's placement with the plan's cells marked
 ``make masks-eco4``         ``runs/eco4_masks.csv``, the shapes on each GDS layer that differ between 2.1
                             and 2.2, and the cells
+``make eco5-base``          2.2's layout with extraction alone where no sign-off has run, and the
+                            activity and groups that ECO 5's plan reads
+``make eco5-plan``          ECO 5's edit placed and timed on 2.2's sign-off parasitics, ``eco5/plan/``
+``make eco5``               ECO 5 on 2.2's routed database, ``eco5/flow/final.odb`` and ``final.gds``
+``make eco5-equivalence``   proof of ECO 5's routed netlist against the 2.3 RTL, and ``-22`` against 2.2's
+``make eco5-g8-22``         the G8 cases on 2.2's RTL or, with ``ECO5_G8_DESIGN``, a netlist, which must
+                            fail, and ``eco5-g8-23`` on 2.3's, which must pass
+``make eco5-signoff``       ECO 5's whole sign-off, then ``make eco5-checks``
+``make eco5-spares``        ``runs/eco5_spares.csv``
+``make eco5-picture``       ``runs/eco5.png``, the routed layout with ECO 5's cells marked
+``make masks-eco5``         ``runs/eco5_masks.csv``, the shapes on each GDS layer that differ between 2.2
+                            and 2.3
 ``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0, ``handoff_2_1/`` of 2.1
                             and ``handoff_2_2/`` of 2.2: database, GDS, LEF, Liberty of both modes for SS,
                             TT and FF, netlist, SPEF, SDC, trunk plan and region report, and the mask lists
