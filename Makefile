@@ -192,6 +192,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) eco3-signoff || status=1; \
 	$(MAKE) eco4-signoff || status=1; \
+	$(MAKE) eco5-signoff || status=1; \
 	exit $$status
 
 clean-flow:

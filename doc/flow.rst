@@ -129,7 +129,13 @@ target                      result in ``build/``
                             activity and groups that ECO 5's plan reads
 ``make eco5-plan``          ECO 5's edit placed and timed on 2.2's sign-off parasitics, ``eco5/plan/``
 ``make eco5``               ECO 5 on 2.2's routed database, ``eco5/flow/final.odb`` and ``final.gds``
-``make eco5-equivalence``   proof of ECO 5's routed netlist against the 2.3 RTL, and ``-22`` against 2.2's
+``make eco5-hints``         2.2's synthesis stages with 2.3's history enable, the proofs' hints,
+                            ``eco5/hints/``
+``make eco5-netlist``       2.2's synthesized netlist with ECO 5's edit, ``eco5/flow/eco_netlist.v``, which
+                            sign-off's equivalence check compares with the routed netlist
+``make eco5-equivalence``   proof of ECO 5's routed netlist against the 2.3 RTL, ``-netlist`` of the
+                            netlist before layout, and ``-22`` of the routed netlist against 2.2's RTL,
+                            which must fail
 ``make eco5-g8-22``         the G8 cases on 2.2's RTL or, with ``ECO5_G8_DESIGN``, a netlist, which must
                             fail, and ``eco5-g8-23`` on 2.3's, which must pass
 ``make eco5-signoff``       ECO 5's whole sign-off, then ``make eco5-checks``
@@ -137,16 +143,16 @@ target                      result in ``build/``
 ``make eco5-picture``       ``runs/eco5.png``, the routed layout with ECO 5's cells marked
 ``make masks-eco5``         ``runs/eco5_masks.csv``, the shapes on each GDS layer that differ between 2.2
                             and 2.3
-``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0, ``handoff_2_1/`` of 2.1
-                            and ``handoff_2_2/`` of 2.2: database, GDS, LEF, Liberty of both modes for SS,
-                            TT and FF, netlist, SPEF, SDC, trunk plan and region report, and the mask lists
-                            of 2.1 and 2.2
+``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0, ``handoff_2_1/`` of 2.1,
+                            ``handoff_2_2/`` of 2.2 and ``handoff_2_3/`` of 2.3: database, GDS, LEF,
+                            Liberty of both modes for SS, TT and FF, netlist, SPEF, SDC, trunk plan and
+                            region report, and the mask lists of 2.1, 2.2 and 2.3
 ``make handoff-check``      every hand-off view read back, ``handoff_check/handoff_check.txt``,
-                            ``handoff_check_1125/``, ``handoff_check_2_1/`` and ``handoff_check_2_2/``, with
-                            each abstract's pins against the release before it and the mask lists against
-                            the committed ones
+                            ``handoff_check_1125/``, ``handoff_check_2_1/``, ``handoff_check_2_2/`` and
+                            ``handoff_check_2_3/``, with each abstract's pins against 1.2's (2.0) or 2.0's
+                            and the mask lists against the committed ones
 ``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2, the
-                            grade, ECO 3 and ECO 4, each with its whole sign-off and checks
+                            grade, ECO 3, ECO 4 and ECO 5, each with its whole sign-off and checks
                             (``SIGNOFF_FLAGS=--record`` or ``--release``)
 ``make region-report``      latency, skew and power by region, ``report/regions.txt``
 ``make path-classes``       worst slack of each path class in both modes, ``paths/``

@@ -109,13 +109,40 @@ $(ECO5_FLOW)/final.gds: $(ECO5_FLOW)/final.odb flow/gds_merge.py
 	$(GDS_MERGE) -rd def_file=$(ECO5_FLOW)/final.def -rd gds_file=$@ > $(ECO5_FLOW)/logs/gds.log 2>&1 \
 		|| { tail -5 $(ECO5_FLOW)/logs/gds.log; exit 1; }
 
-# the ECO's netlist against the 2.3 RTL, in the functional mode, with the stages of 2.3's synthesis
-.PHONY: eco5-equivalence eco5-equivalence-22
+# the ECO's netlist against the 2.3 RTL, in the functional mode. The layout keeps the lanes of 2.2's
+# synthesis, whose multipliers 2.3's own synthesis builds in another form in some lanes, so the hints are
+# 2.2's synthesis stages with 2.3's enable on the history registers of each stage.
+.PHONY: eco5-equivalence eco5-equivalence-22 eco5-hints
 
-ECO5_EQUIV_HINTS ?= $(ECO5_FLOW)
+ECO5_HINTS = $(ECO5)/hints
+ECO5_EQUIV_HINTS ?= $(ECO5_HINTS)
 
-eco5-equivalence: $(ECO5_FLOW)/final.odb $(ECO5_FLOW)/1_synth.v tools/eqcheck.sh tools/eqcheck_netlist.tcl
+eco5-hints: $(ECO5_HINTS)/1_synth_stages/ladder.txt
+
+$(ECO5_HINTS)/1_synth_stages/ladder.txt: $(ECO3_FLOW)/1_synth.v tools/eco5_hints.py
+	python3 tools/eco5_hints.py $(ECO3_FLOW)/1_synth_stages $(ECO5_HINTS)/1_synth_stages > $(ECO5)/hints.log \
+		|| { tail -3 $(ECO5)/hints.log; exit 1; }
+
+eco5-equivalence: $(ECO5_FLOW)/final.odb $(ECO5_HINTS)/1_synth_stages/ladder.txt tools/eqcheck.sh tools/eqcheck_netlist.tcl
 	EQUIV_BUILD=$(ECO5)/equivalence FLOW_BUILD=$(ECO5_EQUIV_HINTS) EQUIV_NETLIST_IN=$(ECO5_FLOW)/final.v \
+		RTL_FILES="$(ECO5_RTL)" bash tools/eqcheck.sh
+
+# ECO 5's netlist before layout, which sign-off's equivalence check compares with the routed netlist: 2.2's
+# synthesized netlist with the ECO's edit, proved against the 2.3 RTL with the same hints
+.PHONY: eco5-netlist eco5-equivalence-netlist
+
+eco5-netlist: $(ECO5_FLOW)/eco_netlist.v
+
+$(ECO5_FLOW)/eco_netlist.v: $(ECO3_FLOW)/1_synth.v flow/eco5_netlist.tcl flow/libs.tcl
+	mkdir -p $(ECO5_FLOW)/logs
+	ECO5_NETLIST_IN=$(ECO3_FLOW)/1_synth.v ECO5_NETLIST_OUT=$@ \
+		$(PNR_RUN) -log $(ECO5_FLOW)/logs/eco_netlist.log flow/eco5_netlist.tcl > /dev/null \
+		|| { tail -3 $(ECO5_FLOW)/logs/eco_netlist.log; exit 1; }
+	grep '^eco5-netlist:' $(ECO5_FLOW)/logs/eco_netlist.log
+
+eco5-equivalence-netlist: $(ECO5_FLOW)/eco_netlist.v $(ECO5_HINTS)/1_synth_stages/ladder.txt tools/eqcheck.sh \
+		tools/eqcheck_netlist.tcl
+	EQUIV_BUILD=$(ECO5)/equivalence_netlist FLOW_BUILD=$(ECO5_EQUIV_HINTS) EQUIV_NETLIST_IN=$(ECO5_FLOW)/eco_netlist.v \
 		RTL_FILES="$(ECO5_RTL)" bash tools/eqcheck.sh
 
 # the same netlist against 2.2's RTL must show a difference; the log names the points that differ
@@ -144,7 +171,7 @@ ECO5_REGIONS = REGION_REPORT=build/report_eco5 REGION_DESIGN=$(ECO5_FINAL_DB) SD
 
 .PHONY: eco5-signoff eco5-checks eco5-spares
 
-eco5-signoff: $(ECO5_FLOW)/final.gds $(ECO5_FLOW)/1_synth.v
+eco5-signoff: $(ECO5_FLOW)/final.gds $(ECO5_FLOW)/eco_netlist.v
 	status=0; \
 	signoff run $(ECO5_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO5_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco5-checks || status=1; \

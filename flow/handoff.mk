@@ -5,9 +5,9 @@
 # sign-off did.
 # make handoff writes the views of release 1.2 (ECO 2's layout) into build/handoff, those of the 1.125 GHz
 # grade (release 2.0) into build/handoff_1125, those of release 2.1 (ECO 3 on the grade) into
-# build/handoff_2_1 and those of release 2.2 (ECO 4 on 2.1) into build/handoff_2_2, each with its trunk plan
-# and region report; all four share outline and pins. 2.1's views also carry its mask list against 2.0, and
-# 2.2's against 2.1.
+# build/handoff_2_1, those of release 2.2 (ECO 4 on 2.1) into build/handoff_2_2 and those of release 2.3
+# (ECO 5 on 2.2) into build/handoff_2_3, each with its trunk plan and region report; all five share outline
+# and pins. 2.1's views also carry its mask list against 2.0, 2.2's against 2.1 and 2.3's against 2.2.
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(ECO2_FLOW)/eco2.odb
 HANDOFF_GDS ?= $(ECO2_FLOW)/final.gds
@@ -52,19 +52,28 @@ ECO4_HANDOFF = HANDOFF=build/handoff_2_2 HANDOFF_CHECK=build/handoff_check_2_2 H
 	HANDOFF_DEF=$(ECO4_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
 	HANDOFF_MASKS_FROM=$(ECO3_GDS) MASKS_OUT=runs/eco4_masks.csv HANDOFF_MASKS_SAME=
 
-.PHONY: handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check masks masks-eco4 masks-eco5
+# release 2.3, ECO 5 on 2.2 in all layers; its database and sign-off folder are set in flow/eco5.mk
+ECO5_HANDOFF = HANDOFF=build/handoff_2_3 HANDOFF_CHECK=build/handoff_check_2_3 HANDOFF_DB=$(ECO5_FINAL_DB) \
+	HANDOFF_GDS=$(ECO5_FLOW)/final.gds HANDOFF_SIGNOFF=$(ECO5_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_eco5 \
+	HANDOFF_DEF=$(ECO5_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
+	HANDOFF_MASKS_FROM=$(ECO4_FLOW)/final.gds MASKS_OUT=runs/eco5_masks.csv HANDOFF_MASKS_SAME=
+
+.PHONY: handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check handoff-eco5 handoff-eco5-check masks masks-eco4 \
+	masks-eco5
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-views $(GRADE_HANDOFF)
 	$(MAKE) handoff-eco3
 	$(MAKE) handoff-eco4
+	$(MAKE) handoff-eco5
 
 handoff-check:
 	$(MAKE) handoff-views-check
 	$(MAKE) handoff-views-check $(GRADE_HANDOFF)
 	$(MAKE) handoff-eco3-check
 	$(MAKE) handoff-eco4-check
+	$(MAKE) handoff-eco5-check
 
 handoff-eco3:
 	$(MAKE) handoff-views $(ECO3_HANDOFF)
@@ -78,8 +87,14 @@ handoff-eco4:
 handoff-eco4-check:
 	$(MAKE) handoff-views-check $(ECO4_HANDOFF)
 
+handoff-eco5:
+	$(MAKE) handoff-views $(ECO5_HANDOFF)
+
+handoff-eco5-check:
+	$(MAKE) handoff-views-check $(ECO5_HANDOFF)
+
 # the mask list: shapes in one file only on each GDS layer, and the instances; the committed lists hold 2.1
-# against 2.0 and 2.2 against 2.1
+# against 2.0, 2.2 against 2.1 and 2.3 against 2.2
 MASKS_FROM ?= $(GRADE_GDS)
 MASKS_TO ?= $(ECO3_GDS)
 MASKS_OUT ?= runs/eco3_masks.csv

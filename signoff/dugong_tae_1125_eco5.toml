@@ -5,8 +5,11 @@ patience = 3
 [vars]
 layout = "build/eco5/flow/final"
 
+# synth is ECO 5's netlist before layout (make eco5-netlist): 2.2's synthesized netlist with the ECO's edit,
+# since the routed layout keeps 2.2's lanes and the synthesis of the 2.3 RTL builds some of their
+# multipliers in another form. make eco5-equivalence-netlist proves it equal to the 2.3 RTL.
 [files]
-synth = "build/eco5/flow/1_synth.v"
+synth = "build/eco5/flow/eco_netlist.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
