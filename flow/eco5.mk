@@ -45,7 +45,7 @@ eco5-model-test: $(ECO5_SRC)/.patched
 # parasitics.
 .PHONY: eco5-base
 
-eco5-base:
+eco5-base: $(ECO3_SRC)/.patched
 	$(MAKE) grade-eco
 	[ -s $(GRADE_SIGNOFF_OUT)/parasitics/FF.spef ] || \
 		signoff run $(GRADE_CONFIG) --only parasitics --out $(GRADE_SIGNOFF_OUT)

@@ -71,6 +71,24 @@ dugong_tae_1125_eco4,setup_slack_ns,0.003563
 dugong_tae_1125_eco4,synth_cells,46288
 dugong_tae_1125_eco4,timed_endpoints,31359
 dugong_tae_1125_eco4,wire_length_um,333714
+dugong_tae_1125_eco5,bench_bits_per_cycle,2
+dugong_tae_1125_eco5,bench_busy_end_ns,9534.78
+dugong_tae_1125_eco5,bench_busy_start_ns,8184.45
+dugong_tae_1125_eco5,bench_idle_end_ns,15903.5
+dugong_tae_1125_eco5,bench_idle_start_ns,14021.5
+dugong_tae_1125_eco5,cell_area_um2,8120.68
+dugong_tae_1125_eco5,core_area_um2,19707.5
+dugong_tae_1125_eco5,die_area_um2,20965.3
+dugong_tae_1125_eco5,excepted_endpoints,358
+dugong_tae_1125_eco5,exceptions,12
+dugong_tae_1125_eco5,hold_slack_ns,0.007044
+dugong_tae_1125_eco5,max_delays_ns,0.889
+dugong_tae_1125_eco5,period_ns,0.889
+dugong_tae_1125_eco5,power_mw,105.582
+dugong_tae_1125_eco5,setup_slack_ns,0.003539
+dugong_tae_1125_eco5,synth_cells,46994
+dugong_tae_1125_eco5,timed_endpoints,31359
+dugong_tae_1125_eco5,wire_length_um,336643
 dugong_tae_eco1,bench_bits_per_cycle,2
 dugong_tae_eco1,bench_busy_end_ns,9534.78
 dugong_tae_eco1,bench_busy_start_ns,8184.45
