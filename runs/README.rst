@@ -69,6 +69,7 @@ release 2.2, ECO 3     42f750a   --release, PASS         +2.5       0          +
 release 2.2, ECO 4     42f750a   --release, PASS         +3.6       0          +7.0      0         0      54,900  56.0% util
 ECO 5                  0e41cd3   ECO, detailed route     -7.7       -147.0     +10.9     n/a       0      55,322  59.9% util
 ECO 5 sign-off         0e41cd3   whole sign-off, FAIL    +3.5       0          +7.0      0         0      55,322  59.9% util
+ECO 5 sign-off 2       fd123f2   whole sign-off, PASS    +3.5       0          +7.0      0         0      55,322  59.9% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -143,7 +144,9 @@ on no supply net), and the layout of the passing one differs from it only in the
 The ECO 5 rows ran on the layout of commit 0e41cd3 in its work tree. The first row is the flow's own
 extraction in a session of both corners, which reads 2.2's layout at -5.8 ps where sign-off reads +3.6 ps;
 the ECO routes only the touched nets, so it has no overflow of its own. Utilization is sign-off's figure.
-The sign-off failed on the equivalence proof, which left 85 lane registers undecided, and on the record,
-which was not written (``eco5.rst``). ``eco5.png`` shows the routed layout with the history multiplexers,
+The first sign-off failed on the equivalence proof, which left 85 lane registers undecided, and on the
+record, which was not written. The second ran with ``--record`` on the layout that ``make eco5`` rebuilt at
+commit fd123f2, with ECO 5's netlist before layout as sign-off's synthesized netlist, and passed; its
+record is commit 63dab03 (``eco5.rst``). ``eco5.png`` shows the routed layout with the history multiplexers,
 the enable cells and the SLVT swaps marked, ``eco5_spares.csv`` and ``eco5_masks.csv`` come from
 ``make eco5-spares`` and ``make masks-eco5``.

@@ -103,7 +103,32 @@ ECO    the last plan, routed (``make eco5``)                       0 router viol
                                                                    buffer had its net's name
 ECO    group buffers renamed                                       0 router violations, sign-off FAIL on
                                                                    equiv (undecided) and record only
+proof  2.3's stages as hints (``make eco5-equivalence``), 300 s    INCONCLUSIVE, no relation between the
+       and 1,500 s; 2.2's stages, 300 s                            registers
+proof  2.3's and 2.2's stages together, 900 s                      INCONCLUSIVE; the second folder's guide
+                                                                   refused, since it names the same middle
+                                                                   netlists
+proof  registers paired one to one, with 2.3's or 2.2's stages     INCONCLUSIVE in 97 s: 13,697 registers
+                                                                   without partner, since the reference's
+                                                                   registers are words with other names
+proof  2.2's stages with 2.3's enable in the three middle          INCONCLUSIVE at 900 s; the ladder left
+       netlists only, 900 s                                        the 352 history points undecided
+proof  2.2's stages with 2.3's enable in every stage               EQUIVALENT in 32 s at 8 threads
+       (``make eco5-hints``, ``make eco5-equivalence``)
+proof  ECO 5's netlist before layout (``make eco5-netlist``)       EQUIVALENT in 33 s; sign-off's equiv
+       against the 2.3 RTL with the same hints                     with it as ``files.synth``: PASS, 77 s
+proof  the routed netlist against 2.2's RTL                        NOT-EQUIVALENT (exit 1), eq_coef[190]
+       (``make eco5-equivalence-22``)                              after 862 frames, in 190 s
 =====  ==========================================================  ==========================================
+
+Every proof ran on the routed netlist of ``make eco5`` as rebuilt from commit 4ccd9e1's files (the same 859
+nets routed anew and the same counts as the second ECO run), with ``scan_en`` and ``test_mode`` at 0 and
+the control check off. The routed layout keeps the lanes of 2.2's synthesis, and the synthesis of the 2.3
+RTL builds some lanes' multipliers (``product_q``) in another form, so no ladder of 2.3's stages reaches
+them, while 2.2's stages hold 2.2's history in every stage. Hints are only a guide, and the proof
+believes nothing in them. The proof against 2.2's RTL shows that the routed netlist differs from it. It does not
+name the points: the routed netlist is proved equal to 2.3's RTL, and 2.3's RTL differs from 2.2's only in
+the history's always block (``eco/eco5/rtl.patch``), so the difference lies in the history's next state.
 
 On the flow's extraction the routed ECO reads -7.7 ps of func setup at SS over 49 ends, where 2.2's
 routed layout reads -5.8 ps over 18 ends on the same extraction and +3.6 ps at sign-off. Hold at FF reads
@@ -113,35 +138,67 @@ routed layout reads -5.8 ps over 18 ends on the same extraction and +3.6 ps at s
 Sign-off
 --------
 
-``signoff run signoff/dugong_tae_1125_eco5.toml -j 8``, on the second ECO run's layout, without
-``--record``::
+First, ``signoff run signoff/dugong_tae_1125_eco5.toml -j 8`` without ``--record``, on the second ECO
+run's layout, with 2.3's synthesis as ``files.synth``::
 
-   PASS  frozen       4 of 4 items passed, 142 s
-   PASS  parasitics   3 of 3 items passed, 154 s
-   PASS  slack        36 of 36 items passed, 158 s
-   PASS  bench        17 of 17 items passed, 218 s
    PASS  gatesim      24 of 24 items passed, 1706 s
    ERROR equiv        5 of 6 items passed, 2015 s
            error registers: 85 of 7474 registers' next states are undecided: u_grad.g_reader[0].g_tap[1].u_lane.product_q[10], ...
-   PASS  goals        8 of 8 items passed, 0 s
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL dugong_tae_1125_eco5 (not signed off): 28 passed; failed: equiv, record; not applicable: antenna, rebuilt, levels, faults
 
-Every other check passed, with lock, design, coverage, mutants, rtl, structure, crossings, electrical,
-corners, clocks, sdc, constrained, power, ir, drc and lvs among them. The proof left the next state of 85
-lane registers (``product_q`` of the lanes) undecided, which is no difference found but is not a pass. The
-project's own proof (``make eco5-equivalence``) ended INCONCLUSIVE the same way, with no relation found
-between the registers, with 2.3's synthesis stages as hints in 300 s, with 2.2's in 300 s and with 2.3's
-in 1,500 s. 2.3's own synthesis is proved EQUIVALENT to 2.3's RTL in about a minute by the same script, and
-2.2's routed netlist to 2.2's RTL in under a minute. The layout keeps 2.2's synthesis of the lanes, while
-the proof's reference for the layout is 2.3's synthesis, so the lanes' adders are matched against a
-different structure. The record row was not written, since the run did not pass.
+The undecided points are no difference found, but not a pass. The layout keeps 2.2's lanes, which 2.3's
+synthesis builds in another form in some lanes. The configuration's ``files.synth`` is now ECO 5's netlist
+before layout (``make eco5-netlist``): 2.2's synthesized netlist with the ECO's edit, the AO22, its inverter
+and the two enable gates, without the enable tree's buffers. The proof above shows it equal to the 2.3 RTL.
+Sign-off's ``rtl`` check still compares the routed netlist with the 2.3 RTL directly.
+
+Then ``make eco5-signoff SIGNOFF_FLAGS="--record -j 8"`` at commit fd123f2, on the layout that ``make eco5``
+rebuilt from the same files::
+
+   PASS  frozen       4 of 4 items passed, 291 s
+   PASS  equiv        6 of 6 items passed, 331 s
+   PASS  slack        36 of 36 items passed, 332 s
+   PASS  rtl          7 of 7 items passed, 1790 s
+           note: not a full proof: 1640 of 23545 compare points rest on 20000 random cycles (u_extract.distance_s4[10], ...)
+   PASS  drc          3 of 3 items passed, 2214 s
+   PASS  gatesim      24 of 24 items passed, 2752 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dugong_tae_1125_eco5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, lock, design, bench, coverage, mutants, structure, crossings, electrical,
+corners, clocks, sdc, constrained, power, ir and lvs among them. The record is the 18 rows of
+``dugong_tae_1125_eco5`` in ``runs/signoff.csv`` (commit 63dab03). ``make eco5-checks`` then ran on the
+sign-off's parasitics:
+
+.. code-block:: text
+
+   reset_x: passed, 0 of 6944 output samples hold X or Z, 177 register reads
+   scan_shift: passed, 16 chains shift 7449 flops, lengths 480 480 480 480 481 480 480 480 480 481 480 480 480 480 481 246
+   gating_share: passed, 95.6 % of 7253 clk_ch flops behind the regional gates (limit 90 %)
+   vt_mix: passed, SLVT 6.9 % of 55322 placed cells (limit 28 %)
+   utilization: passed, 56.9 % of the core (target 54 %, window 52 to 58 %)
+   clock_tree: passed, insertion/skew in ps: trunk 109/16, enables 109/16, u_detport 120/1, control 265/12, hclk 122/4, u_align 253/20, u_surv 235/4, u_extract 243/8, u_stats 272/16, u_grad 253/6, u_update 244/3
+   idle_power: passed, standard cells idle 1.896 mW, full load 33.518 mW, 5.7 % (limit 18 %)
+   pins: passed, same die, and every pin on the same layer, shape and place
+   region_clocks: passed, 6 runs on release 2.1, ... (2.3's RTL)
+   region_clocks: passed, 6 runs on release 2.1, ... (routed netlist)
+   every internal path holds at least +6 ps
+   largest setup gap: equalizer outputs -23.0 ps
+
+The regional clocks ran with 2.3's sources under 2.1's rule, on the RTL and on the routed netlist. The path
+classes against 2.2's (``build/paths_eco5/against_2_2.txt``) move only where the ECO reaches: within the
+gradient array +11.4 to +4.0 ps at SS, the equalizer outputs +270.2 to +247.2 ps, the equalizer and strobe
+inputs +4.4 to +3.5 ps, reset and scan inputs +136.8 to +134.0 ps, the update and control groups by 0.9 and
+1.2 ps; every hold class is within 0.2 ps of 2.2's. Utilization is judged at placement, on the grade's
+placed DEF.
 
 Before and after
 ----------------
 
 =====================================  ============================  ============================
-figure                                 2.2 (sign-off, record)        2.3 (sign-off above)
+figure                                 2.2 (sign-off, record)        2.3 (sign-off, record)
 =====================================  ============================  ============================
 setup at SS, func                      +3.6 ps                       +3.5 ps
 hold at FF, func / shift               +9.0 / +7.0 ps                +9.0 / +7.0 ps
@@ -154,6 +211,9 @@ static IR drop (est.)                  2.14%                         2.14%
 idle power (``make idle_power``)       5.7%, 1.895 of 33.403 mW      5.7%, 1.896 of 33.518 mW
 SLVT share (``make vt_mix``)           6.9%                          6.9%
 clk_ch flops behind the gates          95.6% of 7,253                95.6% of 7,253
+region insertion, group skew           235 to 272 ps, 1 to 20 ps     235 to 272 ps, 1 to 20 ps
+equivalence                            routed against 2.1's RTL      routed against 2.3's RTL, and
+                                                                     against 2.2's: a difference
 lines, branches, mutants               99.9%, 99.6%, 30/30           99.9%, 99.6%, 30/30 (2.3 bench)
 =====================================  ============================  ============================
 
@@ -178,15 +238,17 @@ off the model. Sign-off's gate-level runs of the 2.3 bench on the routed netlist
 Not checked
 -----------
 
-* The routed netlist is not proved equivalent to 2.3's RTL (above), and ``make eco5-equivalence-22`` was not
-  run, so the proof that only the history's next state differs from 2.2 is missing.
-* ``make eco5-checks`` was not run as a whole. ``idle_power``, ``vt_mix`` and ``gating_share`` ran on the
-  layout and sign-off's parasitics of it. Reset,
-  scan shift, clock tree, the pins against 2.0's, the regional clocks, the region report and the path
-  classes against 2.2 did not run.
-* The hand-off views of 2.3 were not built, and release 2.3's clean-clone run of seven configurations did
-  not run.
+* ``make eco5-equivalence-22`` shows a difference from 2.2's RTL but does not name the points that differ;
+  that they are the history's next state follows from the proof against 2.3's RTL and the RTL patch, not
+  from a run.
+* Sign-off's ``equiv`` compares the routed netlist with ECO 5's netlist before layout, not with a synthesis
+  of the 2.3 RTL; that netlist is proved equal to the 2.3 RTL by ``make eco5-equivalence-netlist``, and
+  sign-off's ``rtl`` check compares the routed netlist with the RTL, with 1,640 of 23,545 points on random
+  cycles.
 * The plan's timing had the new nets unextracted, and the flow's extraction reads 2.3's routed layout at
   -7.7 ps of func setup at SS (49 ends) where sign-off reads +3.5 ps.
-* ``runs/eco5_masks.csv`` (``make masks-eco5``) compares 2.2's and 2.3's GDS layer by layer, and
-  ``runs/eco5_spares.csv`` is 2.2's table, all 476 spare cells where they were.
+* The first sign-off's layout was not kept, so the rebuilt layout is matched to it by its counts (422
+  added, 18 resized, 859 nets routed anew), its sign-off figures and the mask list and spare table, which
+  ``make masks-eco5`` and ``make eco5-spares`` wrote again byte for byte, not by its files.
+* ``runs/eco5_masks.csv`` compares 2.2's and 2.3's GDS layer by layer, and ``runs/eco5_spares.csv`` is
+  2.2's table, all 476 spare cells where they were.

@@ -114,7 +114,7 @@ Release 1.2
 
 The hand-off carries ECO 2's layout (``build/eco2/flow/eco2.odb``) and the parasitics of its whole sign-off,
 and its timing views cover both modes: ``dugong_tae_func_{ss,tt,ff}.lib`` with clk_ch and hclk, and
-``dugong_tae_shift_{ss,tt,ff}.lib`` with scan_clk, each written in a laypnr session of its own with one
+``dugong_tae_shift_{ss,tt,ff}.lib`` with scan_clk, each written in a place-and-route session of its own with one
 corner loaded. ``make handoff`` and ``make handoff-check`` ran on the layout of commit 94bdef2 at THREADS
 = 4 (3 minutes) and passed, every view reading back as built. The check compares the port slacks of a
 small top around each view with sign-off's worst slack of each interface in both modes, and also requires
