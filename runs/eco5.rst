@@ -231,9 +231,10 @@ strobe_eq_4    G8's strobe case, next sector at L+5  FAILED (20)  FAILED (20)   
 strobe_eq_5    the same at L+6                       FAILED (21)  FAILED (21)       passed       passed
 =============  ====================================  ===========  ================  ===========  =============
 
-The counts are the cases' error lines. The 2.3 routed column ran on the second ECO run's netlist, the one
-signed off above. On 2.2 the equalizer shadows came out 1 to 4 LSB
-off the model. Sign-off's gate-level runs of the 2.3 bench on the routed netlist passed as well.
+The counts are the cases' error lines. All four columns ran again on the layouts rebuilt at commit fd123f2,
+the 2.3 routed column on the netlist signed off with ``--record``, with the same verdicts and counts. On 2.2
+the equalizer shadows came out 1 to 4 LSB off the model. Sign-off's gate-level runs of the 2.3 bench on the
+routed netlist passed as well.
 
 Not checked
 -----------
