@@ -3,7 +3,7 @@ Integration notes
 
 Dugong-TAE is delivered as a hardened block, ``dugong_tae``, in two grades that share outline and pins: at
 1.0625 GHz from the routed database of release 1.2, and at 1.125 GHz from its own layout, release 2.0, or
-that layout with ECO 3, release 2.1 (section 1.125 GHz grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
+that layout with ECOs 3 to 5, releases 2.1 to 2.3 (section 1.125 GHz grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
 1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's function, ports and registers are
 specified in the plan and the interface document. This note gives what the chip level needs to place, connect,
 power and time it. The figures come from the layout built from commit e42ebd1 and its whole sign-off (run
@@ -150,6 +150,36 @@ the detector-port registers come at 120 ps at SS. At the workload the block take
 standard cells idle at 5.7% of full load (1.90 mW), and the static drop is 2.14% (est.), as in 2.1. Hold
 inside the block is +7.0 ps in shift and +9.0 ps in func at FF, so a chip that keeps 6 ps for flat timing
 has about 1 ps left in shift.
+
+Release 2.3 of the grade is ECO 5 on 2.2 in all layers (``runs/eco5.rst``, review row G8). An AO22 beside
+each of the gradient array's 352 history registers holds it unless the step is new. For software, the one
+change is that equalizer adaptation (CTRL 0x3) is specified across a close: the held steps taken when the
+next window opens get the equalizer and target gradients of the same steps in one open window, where 1.0
+to 2.2 leave their equalizer gradients unspecified. Registers, fields, reset values and ports are 2.2's.
+2.3 keeps the outline, pins, clock tree nets and sinks and every limit, while its cells, base layers and
+metals differ from 2.2's (``runs/eco5_masks.csv``). ``make handoff`` builds its views in
+``build/handoff_2_3/``, with the abstract's pins checked equal to 2.0's. Its inputs keep, in ps:
+
+============  =========  =========  =========
+input         setup SS   hold FF    hold FF
+                         func       shift
+============  =========  =========  =========
+det_valid     +85.2      +25.8      +23.1
+det_dec       +91.4      +24.2      +21.4
+det_surv      +81.9      +21.2      +18.4
+det_best      +84.2      +20.4      +17.7
+eq_raw0       +5.0       +159.0     +11.8
+eq_raw1       +5.6       +156.3     +9.2
+eq_y          +5.3       +156.0     +8.8
+sec_gate      +3.5       +157.1     +9.9
+sec_strobe    +6.1       +157.8     +10.6
+============  =========  =========  =========
+
+The outputs keep det_tgt +17.9 ps of setup and eq_coef +247 ps at SS. The clock arrivals are 2.2's: clk_ch
+at 243 ps at SS and 156 ps at FF, hclk at 121 and 73 ps, scan_clk in shift at 245 and 156 ps. At the
+workload the block takes 105.6 mW (est.), its standard cells idle at 5.7% of full load (1.90 mW), and the
+static drop is 2.14% (est.). Hold inside the block is +7.0 ps in shift and +9.0 ps in func at FF, as in 2.2.
+The figures come from 2.3's sign-off and ``make eco5-checks`` on its parasitics (layout of commit fd123f2).
 
 Placement and routing
 ---------------------

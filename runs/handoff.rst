@@ -307,3 +307,29 @@ modes. Excerpt of ``build/handoff_check_2_2/handoff_check.txt``:
 
 As before, 33 port slacks in func and 35 in shift whose path is not the worst at their end read up to
 36.6 ps lower in the view (hwrite hold at SS), which is pessimistic for the chip level.
+
+2.3's hand-off
+~~~~~~~~~~~~~~
+
+Release 2.3 (ECO 5) adds cells in all layers, so its mask list is built without the rule that every cell
+stays and is compared with ``runs/eco5_masks.csv``. ``make handoff-eco5`` and ``make handoff-eco5-check``
+ran on 2.3's layout and on the parasitics of its recorded sign-off (layout of commit fd123f2, record
+63dab03), at THREADS = 4, after 2.0's views were built for the pin reference, and passed. The abstract's 455
+pins equal 2.0's, and every interface lies within 2.6 ps of sign-off in both modes. Excerpt of
+``build/handoff_check_2_3/handoff_check.txt`` and the make log:
+
+.. code-block:: text
+
+   455 of 455 pins equal in direction, layer and shape to those of build/handoff_1125/dugong_tae.lef, the same size
+   minimum period of clk_ch in func: SS 885.0, TT 698.5, FF 608.1 ps
+     interface                    check  SS                       TT                       FF
+                                            view sign-off apart ports    view sign-off apart ports    view sign-off apart ports
+     detector outputs             setup     17.8    17.7  +0.1  32    91.2    91.2  -0.0  32   132.9   132.9  +0.0  32
+     equalizer and strobe inputs  setup      3.3     3.5  -0.2  50   116.9   119.3  -2.4  50   176.7   179.3  -2.6  50
+     equalizer outputs            setup    276.4   276.3  +0.1 200   350.1   347.9  +2.2 200   391.9   389.6  +2.3 200
+   masks: 30 of 48 layers differ
+   masks: runs/eco5_masks.csv matches the list of build/handoff_2_3/dugong_tae.gds
+   every view reads back as built
+
+As before, 33 port slacks in func and 35 in shift whose path is not the worst at their end read up to
+36.6 ps lower in the view (hwrite hold at SS), which is pessimistic for the chip level.
