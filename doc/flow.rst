@@ -183,4 +183,7 @@ hand-off read those of the grade's sign-off in ``build/signoff/dugong_tae_1125``
 also reads. ``make eco3-checks``, ``make eco3-path``, 2.1's hand-off and ``make eco4-plan`` read those of
 ECO 3's sign-off in ``build/signoff/dugong_tae_1125_eco3``, and the plan also reads 2.1's region report and
 idle-power activity from ``make eco3-checks``. ``make eco4-checks`` and 2.2's hand-off read those of ECO 4's
-sign-off in ``build/signoff/dugong_tae_1125_eco4``.
+sign-off in ``build/signoff/dugong_tae_1125_eco4``, which ``make eco5-plan`` and ``make eco5`` also read,
+with 2.2's idle-power activity from ``make eco4-checks``. ``make eco5-checks`` and 2.3's hand-off read those
+of ECO 5's sign-off in ``build/signoff/dugong_tae_1125_eco5``. ``make eco5-base`` runs the extraction alone
+for 2.0, 2.1 and 2.2 where no sign-off has left its parasitics.

@@ -187,7 +187,22 @@ eco5-checks: $(ECO5_SRC)/.patched
 	$(MAKE) path-classes SDC_FUNC=$(GRADE_SDC_FUNC) PATHS_DB=$(ECO5_FINAL_DB) PATHS_SIGNOFF=$(ECO5_SIGNOFF_OUT) \
 		PATHS_BUILD=build/paths_eco5 || status=1; \
 	python3 report/slack_gap.py build/paths_eco4 build/paths_eco5 build/paths_eco5/against_2_2.txt 2.2 2.3 || status=1; \
+	$(MAKE) eco5-breakdown || status=1; \
 	exit $$status
+
+# power by class at SS in the workload's windows, with ECO 4's classes, on sign-off's parasitics of 2.3
+ECO5_BREAKDOWN = BREAKDOWN_DB=$(ECO5_FINAL_DB) BREAKDOWN_SPEF=$(ECO5_SIGNOFF_OUT)/parasitics/SS.spef \
+	BREAKDOWN_PADS=$(ECO4_PLAN)/pads.txt BREAKDOWN_GROUPS=build/report_eco5/cell_groups.csv \
+	BREAKDOWN_IDLE_SAIF=build/checks_eco5/idle_power/$(IDLE_WINDOW).saif \
+	BREAKDOWN_BUSY_SAIF=build/checks_eco5/idle_power/$(BUSY_WINDOW).saif BREAKDOWN_OUT=build/report_eco5/breakdown.txt
+
+.PHONY: eco5-breakdown
+
+eco5-breakdown: report/eco4_breakdown.tcl $(ECO4_PLAN)/pads.txt
+	$(ECO5_BREAKDOWN) SDC_FUNC=$(GRADE_SDC_FUNC) ACTIVITY_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE)) \
+		$(PNR_RUN) -log build/report_eco5/breakdown.log report/eco4_breakdown.tcl > /dev/null \
+		|| { tail -3 build/report_eco5/breakdown.log; exit 1; }
+	cat build/report_eco5/breakdown.txt
 
 eco5-spares: report/spares.py
 	python3 report/spares.py $(ECO5_FLOW)/final.def runs/eco5_spares.csv

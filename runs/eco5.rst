@@ -194,6 +194,10 @@ inputs +4.4 to +3.5 ps, reset and scan inputs +136.8 to +134.0 ps, the update an
 1.2 ps; every hold class is within 0.2 ps of 2.2's. Utilization is judged at placement, on the grade's
 placed DEF.
 
+``make eco5-breakdown``, which ``make eco5-checks`` now ends with, gives power by ECO 4's classes on the same
+parasitics: 33.469 mW at full load and 1.918 mW idle at SS (5.73%), of which the RVT logic that holds the
+new cells takes 19.092 and 0.428 mW, against 33.403 and 1.895 mW for 2.2 in ``make idle_power``.
+
 Before and after
 ----------------
 
