@@ -171,7 +171,7 @@ ECO5_REGIONS = REGION_REPORT=build/report_eco5 REGION_DESIGN=$(ECO5_FINAL_DB) SD
 
 .PHONY: eco5-signoff eco5-checks eco5-spares
 
-eco5-signoff: $(ECO5_FLOW)/final.gds $(ECO5_FLOW)/eco_netlist.v
+eco5-signoff: $(ECO5_SRC)/.patched $(ECO5_FLOW)/final.gds $(ECO5_FLOW)/eco_netlist.v
 	status=0; \
 	signoff run $(ECO5_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO5_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco5-checks || status=1; \
