@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 adds ECO 5 on the grade, in all layers: the RTL, model and bench patches in ``eco/eco5/``, the
+plan with both forms and its review (rows V1 to V6), the stage, ECO 5's netlist before layout and the hints
+for its proofs, its sign-off configuration and record, the spare and mask tables, 2.3's hand-off and CI
+with 2.3's bench (``runs/eco5.rst``). The files of 1.x, 2.0, 2.1 and 2.2 still build them.
+
+The layouts of 1.0, the grade, ECO 3, ECO 4 and ECO 5 were built in a fresh clone of commit fd123f2 with an
+empty build folder, ``make finish`` (THREADS = 8) beside ``make grade-eco`` (THREADS = 4), then ``make
+eco5-base`` and ``make eco5`` (THREADS = 8), with extraction alone for 2.0, 2.1 and 2.2 where the plans
+read it, while ECO 5's recorded sign-off ran in the work tree. ``make eco5-base`` first stopped for want of
+2.1's sources, which ``make eco3-src`` made by hand; the clone took commit 63dab03, which adds that
+prerequisite and the record, while it ran again. The clone then took commit 4c5bfde, which adds the
+documents, and ``make signoff`` ran there with ``SIGNOFF_FLAGS=--release`` at
+THREADS = 8, beside 2.3's hand-off and a CI run in another clone. The clone sat where the lock folder
+could not be seen until 1.0's sign-off had passed, so 1.0's lock check was not applicable; ``signoff lock``
+in the clone then passed, and each later sign-off passed its lock check.
+
+It gave SIGNOFF PASS on 1.0, ECO 1, ECO 2, the grade, ECO 3 and ECO 4 under the release bars, each with its
+record matched and every block check passed, from 22:02 to 01:08 UTC. ECO 5's sign-off then stopped on
+every check at once: ``eco5-signoff`` lacked the 2.3 sources as a prerequisite, which the work tree had from
+earlier targets. Commit 72d3dfd adds it, and the clone took that commit and ran ``make eco5-signoff`` with
+``SIGNOFF_FLAGS=--release`` at THREADS = 8, on the same layout, which passed with its block checks. Excerpt
+of the two logs:
+
+.. code-block:: text
+
+   SIGNOFF PASS dugong_tae: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_1125_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dugong_tae_1125_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 310 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  drc          3 of 3 items passed, 1131 s
+   PASS  gatesim      24 of 24 items passed, 1977 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dugong_tae_1125_eco5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   vt_mix: passed, SLVT 6.9 % of 55322 placed cells (limit 28 %)
+   idle_power: passed, standard cells idle 1.896 mW, full load 33.518 mW, 5.7 % (limit 18 %)
+   pins: passed, same die, and every pin on the same layer, shape and place
+   every internal path holds at least +6 ps
+
+The DEFs of the grade's routed and closing-ECO layouts, ECO 3, ECO 4 and ECO 5 are the same files as the
+work tree's, which ``make eco5-base`` and ``make eco5`` rebuilt the same day. Release 2.2's build folder is
+no longer on this machine, so the DEFs of 1.0 to 2.2 are matched to release 2.2's by their records, which
+every sign-off found again, and by the mask lists of 2.1 and 2.2 and the spare tables of 2.0 to 2.3, which
+``make masks``, ``make masks-eco4``, ``make masks-eco5`` and the spare targets wrote again byte for byte,
+not file by file.
+
+Closed in 2.3
+~~~~~~~~~~~~~
+
+* G8: the gradient array's sample history moves only with a step new to the array, so the held steps
+  after a close get the equalizer gradients of one open window, and equalizer adaptation (CTRL 0x3) is
+  specified across a close. The four G8 cases and ``grad`` with CTRL 0x3 match the model on 2.3's RTL and
+  routed netlist and fail on 2.2's (``runs/eco5.rst``).
+* The 2.3 bench adds the G8 cases, a clk_ch reset with the regions closed and an update running, and
+  hresetn and a statistics command within the close sweep (rows U1, U2 and U7), with lines at 99.9%,
+  branches at 99.6% and every mutant caught.
+* ECO 5 adds 422 cells and resizes 18 in all layers on 2.2's layout, with setup at SS at +3.5 ps, hold
+  inside the block at +9.0 ps in func and +7.0 ps in shift at FF, idle power at 5.7%, SLVT cells at 6.9%
+  and 95.6% of clk_ch flops behind the regional gates, and the clock tree's nets and sinks kept.
+* The routed netlist is proved equal to 2.3's RTL with hints made from 2.2's synthesis stages, and
+  sign-off's equivalence check compares it with ECO 5's netlist before layout.
+
+Open at release 2.3
+~~~~~~~~~~~~~~~~~~~
+
+The items open at release 2.2 stay open, with these changes.
+
+* G8 is no longer open in 2.3, and stays open in 1.0 to 2.2.
+* Setup within the gradient array falls from +11.4 to +4.0 ps at SS and the equalizer outputs from +270 to
+  +247 ps; sec_gate keeps +3.5 ps, the block's worst.
+* Sign-off's ``equiv`` compares the routed netlist with ECO 5's netlist before layout rather than a
+  synthesis of the 2.3 RTL, and the project's proof needs hints made from 2.2's stages; sign-off's ``rtl``
+  check leaves 1,640 of 23,545 points to random cycles.
+* ``make eco5-equivalence-22`` shows a difference from 2.2's RTL without naming the points.
+* Each grade sign-off takes 36 to 46 minutes, most of it the gate-level runs.
+
 Release 2.2
 -----------
 
