@@ -55,10 +55,14 @@ Bus transfers
 -------------
 
 The slave takes 32-bit transfers (HSIZE = 2) to word addresses. Every transfer completes with no wait
-state, with two exceptions. A write to a configuration register while a push is in flight waits until the
-push's acknowledge returns (a few hclk cycles while clk_ch runs). A MAINT_CMD write always takes one wait
-state, because its op arrives on HWDATA in the data phase and the answer (OKAY or ERROR) is registered. The ERROR response takes two cycles as AHB-Lite
-requires. These transfers get ERROR and change nothing:
+state, with two exceptions. A write to a configuration register waits if, in its address phase, a push
+started in or before that cycle is not yet acknowledged. It lands when the acknowledge returns (a few hclk
+cycles while clk_ch runs) and starts another push. A write that meets only an earlier configuration write
+still in its data phase, or an acknowledge already back, lands at once, and STATUS.push_busy reads 1. No
+write is lost, because a push carries the copy of the registers taken as it starts and every write that
+lands is carried by the next push. A MAINT_CMD write always takes one wait state, because its op arrives on HWDATA
+in the data phase and the answer (OKAY or ERROR) is registered. The ERROR response takes two cycles as
+AHB-Lite requires. These transfers get ERROR and change nothing:
 
 * an address that the map does not hold, or HSIZE other than 2,
 * a write to a read-only register,
@@ -89,15 +93,21 @@ offset      name           access  fields                                       
 
 Unused bits read as 0 and ignore writes. CTRL, ALIGN_DELAY, SURV_DELAY, THRESH, STEP and TGT_MAIN are the
 configuration. A write to any of them starts a push of the whole configuration to clk_ch, and the value
-takes effect there a few clk_ch cycles later. Software changes the configuration between sectors.
+takes effect there a few clk_ch cycles later. Software changes the configuration between sectors: after
+the update of the last sector has completed and before the next sector's first sample. A change while an
+update runs, or while steps held across a close wait for the next window, may apply to part of that update
+and is not specified (a STEP that reaches clk_ch during an update applies to the coefficients that the
+update has not yet taken).
 
 ==========  ================  =================================================================
 bit         name              meaning
 ==========  ================  =================================================================
 0           ch_ready          clk_ch is out of reset and holds the register file's configuration
 1           push_busy         a configuration push is in flight
-2           maint_busy        a maintenance command is in flight
-3           maint_done        the last command completed and was not aborted; RDATA holds its result
+2           maint_busy        a maintenance command is in flight. It clears at the end of the handshake, and
+                              a new MAINT_CMD is accepted once it is clear
+3           maint_done        the last command completed and was not aborted, and RDATA holds its result. It
+                              rises with the result, before maint_busy clears
 4           maint_aborted     the last command was cut off by a clk_ch reset; its RDATA reads 0 (a command
                               that had completed before the reset keeps its result)
 5           shadow_complete   the shadow set is complete and waits for a strobe
@@ -129,11 +139,15 @@ op    name              index                    effect and result
                                                  saturating), RDATA1 = updates completed (16-bit, wrapping)
 ====  ================  =======================  ============================================================
 
-Coefficient indices are those of the specification (0 to 2 EQ_TAPS + 3). An index beyond them reads 0 and
-writes nothing. A statistics command waits in clk_ch for a free cycle of its bank: at once while the bank has
-no event or the statistics are frozen, else at the bank's next cycle without an event. While the regions are
-closed a STATS_READ or STATS_CLEAR completes within 10 clk_ch cycles of its synchronized request, with no
-sector window, and STATS_CLEAR_ALL takes about 7 cycles for each of its 512 contexts.
+A command with no result (STATS_CLEAR, STATS_CLEAR_ALL, SHADOW_WRITE, SHADOW_COMMIT, FLAGS_CLEAR) leaves
+RDATA0 and RDATA1 at 0.
+
+Coefficient indices are those of the specification (0 to 2 EQ_TAPS + 3). An index beyond them reads 0, and a
+SHADOW_WRITE to it writes no coefficient and still clears the complete mark. A statistics command waits in
+clk_ch for a free cycle of its bank: at once while the bank has no event or the statistics are frozen, else at
+the bank's next cycle without an event. While the regions are closed a STATS_READ or STATS_CLEAR completes
+within 10 clk_ch cycles of its synchronized request, with no sector window, and STATS_CLEAR_ALL takes about 7
+cycles for each of its 512 contexts.
 
 While the regions are closed the timing of STATS_READ and STATS_CLEAR is exact. Counted in clk_ch edges from
 the edge at which the command's synchronized request rises, the slot is taken at edge 4, a clear writes zero
@@ -159,7 +173,13 @@ STATS_CLEAR and events on the same context          events before the slot are l
 two events on one context in consecutive cycles     both count (forwarding)
 SHADOW_WRITE or SHADOW_COMMIT during an update      the command waits until the update has finished, then acts; a
                                                     write then overwrites the update's value and clears the mark
-strobe during an update                             the set is incomplete: nothing loads and strobe_miss is set
+strobe during an update                             counted from the cycle L of the sector's last in-sector
+                                                    det_valid: a strobe sampled at L + 8 or earlier loads the set
+                                                    that was complete before (nothing if none was), and the
+                                                    update then adds its gradients to the values just loaded;
+                                                    one from L + 9 to L + 2 EQ_TAPS + 14 meets the update, loads
+                                                    nothing and sets strobe_miss; one from L + 2 EQ_TAPS + 15 on
+                                                    loads the update's set
 strobe with the set incomplete                      nothing loads and strobe_miss is set
 strobe while the regions are closed                 the strobe opens the update gate itself and loads normally
 in-sector event during an update                    not accumulated, but counted in the statistics; grad_overrun is
@@ -168,8 +188,12 @@ update running when the regions close, with steps   the step at the extractor's 
 still in the extractor                              grad_overrun. The steps in the extractor leave when the next
                                                     window opens, each is accumulated once, and their sector's
                                                     update follows.
-configuration write during a push                   the write waits (HREADYOUT low) until the push is acknowledged,
-                                                    then lands and starts another push
+configuration write during a push                   decided in the write's address phase: while a push started in
+                                                    or before that cycle is not yet acknowledged, the write waits
+                                                    (HREADYOUT low), then lands and starts another push. A write
+                                                    that meets only an earlier write still in its data phase, or
+                                                    an acknowledge already back, lands at once (push_busy reads
+                                                    1), and the next push carries it
 MAINT_CMD write while a command is in flight        ERROR; the command in flight is not disturbed
 MAINT_CMD write while clk_ch is in reset or not     ERROR
 yet configured (ch_ready clear)
@@ -225,8 +249,13 @@ of the sector that ended in L runs  sets grad_overrun, and it counts in the stat
 (L + 5 <= C - 4 <= L + 30)
 in cycle C - 4 otherwise, and in    the gradient array takes the step when the next window opens the
 cycles C - 3 to C                   regions, once, and the sector whose last steps these are ends there
-                                    and starts its update. The update completes and a strobe 160 or
-                                    more cycles after the window's first cycle loads its set.
+                                    and starts its update, as a sector whose last in-sector det_valid
+                                    was in cycle R (R - k if its last step is that of cycle C - k).
+                                    The next sector's steps in cycles up to R + 2 EQ_TAPS + 10 meet
+                                    that update: not accumulated, grad_overrun set. With EQ_TAPS above
+                                    10, the 16-cycle lead and A = 16, these include a legal sector's
+                                    first steps (R + 32 to R + 34 at EQ_TAPS = 12). The update
+                                    completes and a strobe 160 or more cycles after R loads its set.
 before R + 1 or after F + A + 128   the step counts nowhere and starts no update.
 ==================================  ====================================================================
 

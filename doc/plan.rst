@@ -132,8 +132,12 @@ Pattern and context
 Target
    The extractor's target taps g1 to g4 and main tap g0 are latched when the first in-sector step of a
    sector reaches it (its in-sector flag rises), from the target that the update unit drives to ``det_tgt``
-   and from TGT_MAIN. A sector is therefore always rebuilt with the target that the detector used for it,
-   even when a strobe loads a new target while the sector's last steps are still in the pipeline.
+   and from TGT_MAIN. At the ports, with c0 the cycle of a sector's first in-sector det_valid, a strobe
+   sampled at the edge of cycle c0 - 2 or earlier sets the target with which the sector is rebuilt, and a
+   later one does not. A sector is therefore rebuilt with the target that the detector used for it when
+   det_tgt changed before the detector took the sector's first sample (the strobe comes before that sample
+   reaches the west ports), even when a strobe loads a new target while the sector's last steps are still
+   in the pipeline.
    After reset the extractor holds the reset target.
 
 Every step reaches the statistics and the gradient array with its in-sector flag, which is
@@ -244,15 +248,17 @@ EQ_TAPS to 2 EQ_TAPS-1    reader 1 taps 0 to EQ_TAPS-1
 2 EQ_TAPS to 2 EQ_TAPS+3  target taps g1 to g4
 ========================  =======================================
 
-Reset values: every equalizer tap is 0 except tap CUR of each reader, which is 128; g1 to g4 are 0.
+Reset values: every equalizer tap is 0 except tap CUR of each reader, which is 128; g1 to g4 are 0. The
+shadow registers and the output registers both reset to these values, and the complete mark is clear.
 
 Sector strobe
 ~~~~~~~~~~~~~
 
 The strobe loads a complete shadow set into the output registers and clears the complete mark.
 A strobe that finds the set incomplete (never written, already taken, or an update in progress)
-loads nothing and sets the sticky flag strobe_miss. The sequence takes four clk_ch edges from the edge
-that samples ``sec_strobe`` high:
+loads nothing and sets the sticky flag strobe_miss. Every clk_ch edge that samples ``sec_strobe`` high is
+a strobe, so the controller drives it for one cycle. A second strobe finds the set taken and sets
+strobe_miss. The sequence takes four clk_ch edges from the edge that samples ``sec_strobe`` high:
 
 1. the control group captures sec_strobe,
 2. the update gate's enable register opens it and a control-group register delays the load,
@@ -343,6 +349,7 @@ While ch_in_reset is set:
   except that an aborted STATS_CLEAR_ALL keeps the entries it had already cleared, and an aborted
   STATS_CLEAR that had taken its slot may have cleared its entry (with the regions closed the interface
   gives the edges at which it does),
+* strobe_miss, grad_overrun, the complete mark and both DIAG_READ counts are cleared,
 * the configuration shadows take their reset values.
 
 When ch_in_reset ends, hclk sees it fall, pushes the whole configuration again, and only then sets
