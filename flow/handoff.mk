@@ -4,10 +4,9 @@
 # are timed on sign-off's parasitics, which the hand-off also carries, so that a top times the block as
 # sign-off did.
 # make handoff writes the views of release 1.2 (ECO 2's layout) into build/handoff, those of the 1.125 GHz
-# grade (release 2.0) into build/handoff_1125, those of release 2.1 (ECO 3 on the grade) into
-# build/handoff_2_1, those of release 2.2 (ECO 4 on 2.1) into build/handoff_2_2 and those of release 2.3
-# (ECO 5 on 2.2) into build/handoff_2_3, each with its trunk plan and region report; all five share outline
-# and pins. 2.1's views also carry its mask list against 2.0, 2.2's against 2.1 and 2.3's against 2.2.
+# grade (release 2.0) into build/handoff_1125 and those of release 2.4 (the grade's flow on the 2.4
+# sources) into build/handoff_2_4, each with its trunk plan and region report; all three share outline and
+# pins. The targets of releases 2.1 to 2.3 below are no longer part of make handoff.
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(ECO2_FLOW)/eco2.odb
 HANDOFF_GDS ?= $(ECO2_FLOW)/final.gds
@@ -52,28 +51,36 @@ ECO4_HANDOFF = HANDOFF=build/handoff_2_2 HANDOFF_CHECK=build/handoff_check_2_2 H
 	HANDOFF_DEF=$(ECO4_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
 	HANDOFF_MASKS_FROM=$(ECO3_GDS) MASKS_OUT=runs/eco4_masks.csv HANDOFF_MASKS_SAME=
 
+# release 2.4, the grade's flow on the 2.4 sources; its database and sign-off folder are set in
+# flow/rel24.mk
+REL24_HANDOFF = HANDOFF=build/handoff_2_4 HANDOFF_CHECK=build/handoff_check_2_4 HANDOFF_DB=$(REL24_FINAL_DB) \
+	HANDOFF_GDS=$(REL24_FLOW)/eco_final.gds HANDOFF_SIGNOFF=$(REL24_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_rel24 \
+	HANDOFF_DEF=$(REL24_FLOW)/eco_final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef
+
 # release 2.3, ECO 5 on 2.2 in all layers; its database and sign-off folder are set in flow/eco5.mk
 ECO5_HANDOFF = HANDOFF=build/handoff_2_3 HANDOFF_CHECK=build/handoff_check_2_3 HANDOFF_DB=$(ECO5_FINAL_DB) \
 	HANDOFF_GDS=$(ECO5_FLOW)/final.gds HANDOFF_SIGNOFF=$(ECO5_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_eco5 \
 	HANDOFF_DEF=$(ECO5_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
 	HANDOFF_MASKS_FROM=$(ECO4_FLOW)/final.gds MASKS_OUT=runs/eco5_masks.csv HANDOFF_MASKS_SAME=
 
-.PHONY: handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check handoff-eco5 handoff-eco5-check masks masks-eco4 \
+.PHONY: handoff-rel24 handoff-rel24-check handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check handoff-eco5 handoff-eco5-check masks masks-eco4 \
 	masks-eco5
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-views $(GRADE_HANDOFF)
-	$(MAKE) handoff-eco3
-	$(MAKE) handoff-eco4
-	$(MAKE) handoff-eco5
+	$(MAKE) handoff-rel24
 
 handoff-check:
 	$(MAKE) handoff-views-check
 	$(MAKE) handoff-views-check $(GRADE_HANDOFF)
-	$(MAKE) handoff-eco3-check
-	$(MAKE) handoff-eco4-check
-	$(MAKE) handoff-eco5-check
+	$(MAKE) handoff-rel24-check
+
+handoff-rel24:
+	$(MAKE) handoff-views $(REL24_HANDOFF)
+
+handoff-rel24-check:
+	$(MAKE) handoff-views-check $(REL24_HANDOFF)
 
 handoff-eco3:
 	$(MAKE) handoff-views $(ECO3_HANDOFF)
