@@ -240,7 +240,9 @@ in-sector det_valid                 outcome
 ==================================  ====================================================================
 in cycles L + 5 to L + 30           the step meets the update of the sector that ended in L. It adds
                                     nothing to the accumulators and sets grad_overrun, and it counts in
-                                    the statistics and the mismatch count as usual.
+                                    the statistics and the mismatch count as usual. A sector whose every
+                                    step meets the update starts no update, so one update runs and a
+                                    strobe 160 or more cycles after L loads its set.
 in cycles L + 1 to L + 4            not specified. Each accumulator may take the step into the running
                                     update, into the next one, or into neither.
 in cycles R + 1 to F + A + 128      the data regions take the step, and it counts once.

@@ -190,10 +190,16 @@ difference ``delta(k) = r_ml(k) - r_c(k)``:
 * equalizer tap j of reader q (j = 0 to EQ_TAPS-1):
   ``G_qj += w * sum over the window of sgn(delta(k)) * xq(k + CUR - j)``
 * target tap i (i = 1 to 4):
-  ``T_i += w * sum over the window of (e_ml(k) a_ml(k-i) - e_c(k) a_c(k-i))``
+  ``T_i += w * (sum over the window of (e_ml(k) a_ml(k-i) - e_c(k) a_c(k-i)) - 4 g_i)``, where the term
+  ``- 4 g_i`` is present only while CTRL.adapt_eq and CTRL.adapt_tgt are both set, and g_i is the target
+  with which the step was rebuilt
 
 These are the derivatives of the margin with respect to the coefficients, with the equalizer's taken as
-sign-data. Each of the 2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates. xq(k + CUR - j)
+sign-data. With both adaptations on, the target's are those of ``m - 2 (g1^2 + g2^2 + g3^2 + g4^2)``. The
+margin alone keeps growing when the target takes larger path distances and the equalizer follows it,
+while the noise that the equalizer adds then is not in the margin's mean, so the error rate rises along
+that direction. The energy term bounds the target, and neither adaptation alone needs it. Each of the
+2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates. xq(k + CUR - j)
 reaches CUR positions past the newest window sample, so the raw samples of steps s-7 to s+3 are held.
 
 The gradient array takes each in-sector step once, at the first edge of its clock at which the step is new
@@ -202,7 +208,8 @@ clock has passed an edge with it there. The control group keeps this in ``grad_f
 clock, and gives the array ``grad_new``. Only a new step is accumulated, and only a new step that meets a
 running update sets grad_overrun. The sample history shifts only with a new step, so it holds the raw samples
 of the last eleven steps taken whatever the array's clock does while the step stands still. The in-sector
-flags and the sector end move on every edge of the array's clock.
+flags and the sector end move on every edge of the array's clock. The array takes the target g1 to g4 from
+the extractor with the first in-sector step of each sector.
 
 Releases 1.0 to 2.2 shift the history on every edge of the array's clock (review row G8). There each edge
 that the array passes with the regions closed pushes the held step's samples again, and the equalizer
@@ -229,7 +236,8 @@ Update
 ~~~~~~
 
 The update starts when the last in-sector step of a sector has left the gradient array (its in-sector
-flag falls there). It takes the accumulators one a cycle, in the order of the coefficient index below,
+flag falls there). A sector whose every step met an update starts none, so a strobe after the update that
+those steps met loads that update's set. It takes the accumulators one a cycle, in the order of the coefficient index below,
 clears each as it takes it, and writes
 
 * ``eq_new = sat10(eq_applied + (G >>> EQ_SHIFT))`` if CTRL.adapt_eq, else eq_applied,
@@ -364,8 +372,9 @@ accepted. After hresetn the register file holds its reset values and STATUS.ch_r
 then resynchronizes: it waits until the clk_ch end reports every handshake idle (request seen low, no
 command in progress, acknowledges low) for 8 consecutive hclk cycles, pushes its whole configuration,
 and sets ch_ready. A maintenance command whose request falls before clk_ch has seen it is never started.
-One that clk_ch has seen runs to its end and acts, and only its acknowledge is dropped, so software
-repeats a command issued just before hresetn. The engine therefore never runs with a configuration other than the one
+One that clk_ch has seen runs to its end and acts (a STATS_CLEAR_ALL clears all 512 contexts, and ch_ready
+rises only after it), and only its acknowledge is dropped, so software repeats a command issued just before
+hresetn. The engine therefore never runs with a configuration other than the one
 that the register file shows, and an old acknowledge never answers a new request.
 
 Crossings
