@@ -26,6 +26,14 @@ them and routes the touched nets again with every other wire in place.
 Release 2.3 is ECO 5 on 2.2's routed database in all layers (``flow/eco5.mk``): an AO22 beside each
 history register, its enable tree, and SLVT masters for standing cells on the lanes' slowest paths, with
 the new cells legalized around locked standing cells and their nets routed again.
+Release 2.4 is a new layout (``flow/rel24.mk``): the grade's stages, settings and constraints run on the
+2.4 sources, which are 2.3's with the patches in ``eco/rel24/``, in 2.0's outline and with its pins. The
+closing ECO is the grade's, and a last stage repairs slews on sign-off's parasitics of its layout
+(``flow/eco_slew.tcl``). The model of the patched copy writes every test case of 2.4 into
+``build/rel24/src/tests/cases``, because the 2.4 arithmetic changes the expected results. The layouts of
+2.1 to 2.3 are no longer part of ``make signoff``, ``make handoff`` or ``make ci``. Their scripts stay in
+``flow/`` (``eco3*``, ``eco4*``, ``eco5*``) and run at commit 72d3dfd, and their patches still make the
+2.4 sources.
 
 =======  ====================  ===========================================  =====================================
 release  make target           layout in ``build/``                         sign-off configuration
@@ -37,6 +45,7 @@ release  make target           layout in ``build/``                         sign
 2.1      ``make eco3``         ``eco3/flow/final.gds``                      ``signoff/dugong_tae_1125_eco3.toml``
 2.2      ``make eco4``         ``eco4/flow/final.gds``                      ``signoff/dugong_tae_1125_eco4.toml``
 2.3      ``make eco5``         ``eco5/flow/final.gds``                      ``signoff/dugong_tae_1125_eco5.toml``
+2.4      ``make rel24-slew``   ``rel24/flow/slew_final.gds``                ``signoff/dugong_tae_1125_rel24.toml``
 =======  ====================  ===========================================  =====================================
 
 The limits are ``signoff/dugong_tae.limits.toml`` for 1.x and ``signoff/dugong_tae_1125.limits.toml`` for
@@ -48,10 +57,10 @@ Targets
 ==========================  ==============================================================================
 target                      result in ``build/``
 ==========================  ==============================================================================
-``make ci``                 the test command: the model tests of all four source sets, then three lanes
-                            side by side, ``make eco3-bench``, ``make bench`` and ``make eco2-bench``, and
-                            ``make grade-ci-flow``, ``make grade-equivalence`` and ``make grade-early``,
-                            with their logs in ``ci/``
+``make ci``                 the test command: the model tests of the 1.0, 1.1, 1.2 and 2.4 sources, then
+                            three lanes side by side, ``make rel24-bench``, ``make bench`` and ``make
+                            eco2-bench``, and ``make rel24-ci-flow``, ``make rel24-equivalence`` and
+                            ``make rel24-early``, with their logs in ``ci/``
 ``make model-test``         the reference model's tests
 ``make bench``              ``signoff`` on the 1.0 sources (lock, design, bench, coverage, mutants),
                             ``signoff_bench/``
@@ -143,16 +152,34 @@ target                      result in ``build/``
 ``make eco5-picture``       ``runs/eco5.png``, the routed layout with ECO 5's cells marked
 ``make masks-eco5``         ``runs/eco5_masks.csv``, the shapes on each GDS layer that differ between 2.2
                             and 2.3
-``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0, ``handoff_2_1/`` of 2.1,
-                            ``handoff_2_2/`` of 2.2 and ``handoff_2_3/`` of 2.3: database, GDS, LEF,
-                            Liberty of both modes for SS, TT and FF, netlist, SPEF, SDC, trunk plan and
-                            region report, and the mask lists of 2.1, 2.2 and 2.3
+``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0 and ``handoff_2_4/`` of
+                            2.4: database, GDS, LEF, Liberty of both modes for SS, TT and FF, netlist,
+                            SPEF, SDC, trunk plan and region report
 ``make handoff-check``      every hand-off view read back, ``handoff_check/handoff_check.txt``,
-                            ``handoff_check_1125/``, ``handoff_check_2_1/``, ``handoff_check_2_2/`` and
-                            ``handoff_check_2_3/``, with each abstract's pins against 1.2's (2.0) or 2.0's
-                            and the mask lists against the committed ones
+                            ``handoff_check_1125/`` and ``handoff_check_2_4/``, with each abstract's pins
+                            against 1.2's (2.0) or 2.0's (2.4)
+``make rel24-src``          the 2.4 sources (the patches of ECO 1, 2, 3, 5 and 2.4) and their cases,
+                            ``rel24/src``
+``make rel24-bench``        ``signoff`` on the 2.4 sources (lock, design, bench, coverage, mutants)
+``make rel24``              the 2.4 layout from synthesis to GDS, ``rel24/flow/final.gds``
+``make rel24-ci-flow``      2.4's flow through global placement, with the checks of ``make ci-flow``
+``make rel24-equivalence``  proof of 2.4's placed netlist against the 2.4 RTL, and
+                            ``rel24-routed-equivalence`` of the netlist that sign-off takes
+``make rel24-early``        ``signoff run --early`` on 2.4's placed DEF, ``signoff_early_rel24/``
+``make rel24-eco``          sign-off's parasitics of the routed layout, the port plan and the closing ECO,
+                            ``rel24/flow/7_eco.odb`` and ``eco_final.gds``
+``make rel24-slew``         sign-off's parasitics of the closing ECO's layout and the slew repairs,
+                            ``rel24/flow/8_slew.odb`` and ``slew_final.gds``
+``make rel24-signoff``      2.4's whole sign-off, then ``make rel24-checks``
+``make rel24-checks``       the grade's block checks, pins against 1.2's, regional clocks with 2.1's rule on
+                            the RTL and the routed netlist, region report and path classes
+``make rel24-loop``         the closed loops of 2.4 and 2.3 in the model, replayed on 2.4's and 2.3's RTL,
+                            ``rel24/loop/``
+``make rel24-faults-23``    the bench's tests of the clear cut by hresetn and of the sectors that meet an
+                            update on 2.3's RTL, which must fail
+``make rel24-picture``      ``runs/rel24.png``, and ``rel24-spares`` ``runs/rel24_spares.csv``
 ``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2, the
-                            grade, ECO 3, ECO 4 and ECO 5, each with its whole sign-off and checks
+                            grade and 2.4, each with its whole sign-off and checks
                             (``SIGNOFF_FLAGS=--record`` or ``--release``)
 ``make region-report``      latency, skew and power by region, ``report/regions.txt``
 ``make path-classes``       worst slack of each path class in both modes, ``paths/``

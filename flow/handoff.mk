@@ -54,8 +54,8 @@ ECO4_HANDOFF = HANDOFF=build/handoff_2_2 HANDOFF_CHECK=build/handoff_check_2_2 H
 # release 2.4, the grade's flow on the 2.4 sources; its database and sign-off folder are set in
 # flow/rel24.mk
 REL24_HANDOFF = HANDOFF=build/handoff_2_4 HANDOFF_CHECK=build/handoff_check_2_4 HANDOFF_DB=$(REL24_FINAL_DB) \
-	HANDOFF_GDS=$(REL24_FLOW)/eco_final.gds HANDOFF_SIGNOFF=$(REL24_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_rel24 \
-	HANDOFF_DEF=$(REL24_FLOW)/eco_final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef
+	HANDOFF_GDS=$(REL24_FLOW)/slew_final.gds HANDOFF_SIGNOFF=$(REL24_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_rel24 \
+	HANDOFF_DEF=$(REL24_FLOW)/slew_final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef
 
 # release 2.3, ECO 5 on 2.2 in all layers; its database and sign-off folder are set in flow/eco5.mk
 ECO5_HANDOFF = HANDOFF=build/handoff_2_3 HANDOFF_CHECK=build/handoff_check_2_3 HANDOFF_DB=$(ECO5_FINAL_DB) \

@@ -68,7 +68,7 @@ rel24-early: $(REL24_SRC)/.patched
 REL24_ROUTED_SIGNOFF ?= build/signoff/dugong_tae_1125_rel24_routed
 REL24_ECO_SPEF = ECO_SPEF_SS=$(REL24_ROUTED_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FF=$(REL24_ROUTED_SIGNOFF)/parasitics/FF.spef
 
-.PHONY: rel24-routed-parasitics rel24-eco
+.PHONY: rel24-routed-parasitics rel24-eco rel24-slew
 
 rel24-routed-parasitics: $(REL24_SRC)/.patched
 	$(REL24_MAKE) finish
@@ -88,17 +88,45 @@ rel24-eco: rel24-routed-parasitics
 	$(REL24_MAKE) eco $(REL24_ECO_SPEF) ECO_PORTS_TCL=$(REL24_FLOW)/ports.tcl ECO_CHAIN_PORTS="eq_* sec_*" \
 		ECO_CHAIN_HOLD=6 ECO_CHAIN_SETUP=3
 
+# Slew repairs on the closing ECO's layout: sign-off's extraction and electrical check of that layout, whose
+# failure lists the pins over the limit, then each of their drivers a drive strength up. Sign-off read four
+# scan enable pins 2 ps over the limit there, where the flow's timer reads them below it. The layout that
+# sign-off takes is slew_final.
+REL24_ECO_SIGNOFF ?= build/signoff/dugong_tae_1125_rel24_eco
+REL24_SLEW_REPORTS = $(foreach mode,func shift,$(REL24_ECO_SIGNOFF)/timing/$(mode)/SS/max_slew.rpt)
+
+rel24-slew: rel24-eco
+	[ $(REL24_ECO_SIGNOFF)/parasitics/FF.spef -nt $(REL24_FLOW)/eco_final.def ] || \
+		signoff run $(REL24_CONFIG) -D layout=$(REL24_FLOW)/eco_final --only parasitics,electrical \
+		--out $(REL24_ECO_SIGNOFF) || true
+	for report in $(REL24_SLEW_REPORTS); do test -f $$report || { echo "rel24-slew: no $$report"; exit 1; }; done
+	$(MAKE) $(REL24_FLOW)/slew_final.gds
+
+$(REL24_FLOW)/8_slew.odb: $(REL24_FLOW)/7_eco.odb flow/eco_slew.tcl flow/corners.tcl $(GRADE_SDC_FUNC) $(SDC_SHIFT) \
+		$(REL24_ECO_SIGNOFF)/parasitics/SS.spef $(REL24_ECO_SIGNOFF)/parasitics/FF.spef $(REL24_SLEW_REPORTS)
+	rm -f $(REL24_FLOW)/logs/8_slew.log
+	FLOW_BUILD=$(REL24_FLOW) FLOW_REPORTS=$(REL24_FLOW)/reports SDC_FUNC=$(GRADE_SDC_FUNC) \
+		ECO_SPEF_SS=$(REL24_ECO_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FF=$(REL24_ECO_SIGNOFF)/parasitics/FF.spef \
+		ECO_SLEW_REPORTS="$(REL24_SLEW_REPORTS)" \
+		$(PNR_RUN) -log $(REL24_FLOW)/logs/8_slew.log flow/eco_slew.tcl > /dev/null \
+		|| { tail -3 $(REL24_FLOW)/logs/8_slew.log; exit 1; }
+	test ! -s $(REL24_FLOW)/reports/8_slew_drc.rpt || { echo "rel24-slew: the router left violations"; exit 1; }
+
+$(REL24_FLOW)/slew_final.gds: $(REL24_FLOW)/8_slew.odb flow/gds_merge.py
+	$(GDS_MERGE) -rd def_file=$(REL24_FLOW)/slew_final.def -rd gds_file=$@ > $(REL24_FLOW)/logs/8_gds.log 2>&1 \
+		|| { tail -5 $(REL24_FLOW)/logs/8_gds.log; exit 1; }
+
 # the whole sign-off, then the grade's block checks and the pins against 1.2's, the regional clocks with
 # 2.1's rule on the RTL and the routed netlist, the region report and the path classes, on the closing
 # ECO's layout and sign-off's parasitics of it. Utilization is judged at placement.
 REL24_SIGNOFF_OUT ?= build/signoff/dugong_tae_1125_rel24
-REL24_FINAL_DB = $(REL24_FLOW)/7_eco.odb
+REL24_FINAL_DB = $(REL24_FLOW)/8_slew.odb
 REL24_CHECKS = DESIGN_JSON=$(REL24_SRC)/design.json CHECK_RTL="$(REL24_RTL)" SDC_FUNC=$(GRADE_SDC_FUNC) \
 	SCAN_DESIGN=$(REL24_FINAL_DB) SCAN_REPORT=$(REL24_FLOW)/reports/3_1_scan_chains.rpt \
-	GATING_DESIGN=$(REL24_FINAL_DB) VT_DEF=$(REL24_FLOW)/eco_final.def UTILIZATION_DEF=$(REL24_FLOW)/3_3_place_dp.def \
+	GATING_DESIGN=$(REL24_FINAL_DB) VT_DEF=$(REL24_FLOW)/slew_final.def UTILIZATION_DEF=$(REL24_FLOW)/3_3_place_dp.def \
 	CLOCK_TREE_DESIGN=$(REL24_FINAL_DB) CLOCK_TREE_SPEF=$(REL24_SIGNOFF_OUT)/parasitics/SS.spef \
 	IDLE_POWER_DESIGN=$(REL24_FINAL_DB) IDLE_POWER_SPEF=$(REL24_SIGNOFF_OUT)/parasitics/SS.spef \
-	WORKLOAD_PLUSARGS=+period_ns=0.889 PINS_DEF=$(REL24_FLOW)/eco_final.def CHECKS_BUILD=build/checks_rel24
+	WORKLOAD_PLUSARGS=+period_ns=0.889 PINS_DEF=$(REL24_FLOW)/slew_final.def CHECKS_BUILD=build/checks_rel24
 REL24_CLOCKS = REGION_CLOCKS_SOURCE=$(REL24_SRC) REGION_CLOCKS_RELEASE=2.1
 REL24_REGIONS = REGION_REPORT=build/report_rel24 REGION_DESIGN=$(REL24_FINAL_DB) SDC_FUNC=$(GRADE_SDC_FUNC) \
 	REGION_SPEF_SS=$(REL24_SIGNOFF_OUT)/parasitics/SS.spef REGION_SPEF_FF=$(REL24_SIGNOFF_OUT)/parasitics/FF.spef \
@@ -108,7 +136,7 @@ REL24_REGIONS = REGION_REPORT=build/report_rel24 REGION_DESIGN=$(REL24_FINAL_DB)
 .PHONY: rel24-signoff rel24-checks rel24-routed-equivalence rel24-spares rel24-picture
 
 rel24-signoff: $(REL24_SRC)/.patched
-	$(MAKE) rel24-eco
+	$(MAKE) rel24-slew
 	status=0; \
 	signoff run $(REL24_CONFIG) $(SIGNOFF_FLAGS) --out $(REL24_SIGNOFF_OUT) || status=1; \
 	$(MAKE) rel24-checks || status=1; \
@@ -118,22 +146,22 @@ rel24-checks: $(REL24_SRC)/.patched
 	status=0; \
 	$(MAKE) checks pins $(REL24_CHECKS) || status=1; \
 	$(MAKE) region_clocks $(REL24_CLOCKS) CHECKS_BUILD=build/checks_rel24/rtl || status=1; \
-	$(MAKE) region_clocks $(REL24_CLOCKS) REGION_CLOCKS_DESIGN=$(REL24_FLOW)/eco_final.v \
+	$(MAKE) region_clocks $(REL24_CLOCKS) REGION_CLOCKS_DESIGN=$(REL24_FLOW)/slew_final.v \
 		CHECKS_BUILD=build/checks_rel24/routed || status=1; \
 	$(MAKE) region-report $(REL24_REGIONS) || status=1; \
 	$(MAKE) path-classes SDC_FUNC=$(GRADE_SDC_FUNC) PATHS_DB=$(REL24_FINAL_DB) PATHS_SIGNOFF=$(REL24_SIGNOFF_OUT) \
 		PATHS_BUILD=build/paths_rel24 || status=1; \
 	exit $$status
 
-# the routed netlist of the closing ECO against the 2.4 RTL, with the hints of its own synthesis
+# the netlist of the layout that sign-off takes against the 2.4 RTL, with the hints of its own synthesis
 rel24-routed-equivalence: $(REL24_SRC)/.patched
-	$(REL24_MAKE) equivalence EQUIV_BUILD=$(REL24)/routed_equivalence EQUIV_NETLIST_IN=$(REL24_FLOW)/eco_final.v
+	$(REL24_MAKE) equivalence EQUIV_BUILD=$(REL24)/routed_equivalence EQUIV_NETLIST_IN=$(REL24_FLOW)/slew_final.v
 
 rel24-spares: report/spares.py
-	python3 report/spares.py $(REL24_FLOW)/eco_final.def runs/rel24_spares.csv
+	python3 report/spares.py $(REL24_FLOW)/slew_final.def runs/rel24_spares.csv
 
 rel24-picture:
-	PICTURE_DEF=$(REL24_FLOW)/eco_final.def PICTURE_PNG=runs/rel24.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) \
+	PICTURE_DEF=$(REL24_FLOW)/slew_final.def PICTURE_PNG=runs/rel24.png PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) \
 		flow/picture.tcl > $(REL24_FLOW)/logs/layout_picture.log 2>&1
 
 # Closed loops around the block: the two readers' channel, the equalizer and the detector driven by the

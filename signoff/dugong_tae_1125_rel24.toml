@@ -3,7 +3,7 @@ design = "build/rel24/src/design.json"
 patience = 3
 
 [vars]
-layout = "build/rel24/flow/eco_final"
+layout = "build/rel24/flow/slew_final"
 
 [files]
 synth = "build/rel24/flow/1_synth.v"

@@ -64,14 +64,7 @@
      ],
      "timescale": "1ns/1ps",
      "plusargs": [
-@@ -76,11 +75,13 @@
-       "+test=settings",
-       "+test=limits",
-       "+test=closed",
--      "+test=sweep"
-+      "+test=sweep",
-+      "+test=reset_clear",
-+      "+test=met_sectors"
+@@ -80,7 +79,7 @@
      ]
    },
    "spec": "doc/plan.rst",

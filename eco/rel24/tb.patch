@@ -151,15 +151,28 @@
      for (int i = 0; i < 6; i++) configuration[i] = cfg_mem[i];
      write_configuration(configuration);
      failed = 0;
-@@ -2624,6 +2706,11 @@
-         loads = '{"held", "grad", "history/grad_eq", "history/overrun_eq", "history/strobe_eq_4", "history/strobe_eq_5"};
+@@ -2621,9 +2703,15 @@
          activity[0] = BUS_CLOSED;
        end
-+      "met_sectors": begin
-+        loads = '{"collisions/last_eq", "collisions/last_tgt", "collisions/range", "collisions/held"};
+       "closed": begin
+-        loads = '{"held", "grad", "history/grad_eq", "history/overrun_eq", "history/strobe_eq_4", "history/strobe_eq_5"};
++        loads = '{"held", "grad", "history/grad_eq", "history/overrun_eq", "history/strobe_eq_4", "history/strobe_eq_5",
++                  "collisions/last_eq", "collisions/last_tgt", "collisions/range", "collisions/held"};
 +        activity[0] = BUS_CLOSED;
 +      end
++      "met_sectors": begin
++        loads = '{"collisions/last_eq", "collisions/last_tgt", "collisions/range", "collisions/held"};
+         activity[0] = BUS_CLOSED;
+       end
 +      "reset_clear": test_reset_clear();
        "reset_short": test_reset_short();
        "idle_ahb": test_idle_ahb();
        "sweep": test_sweep(0);
+@@ -2666,6 +2754,7 @@
+     if (test_name == "gaps") overrun_sectors();
+     if (test_name == "lead") closed_regions();
+     if (test_name == "limits") saturate_statistics();
++    if (test_name == "reset_h") test_reset_clear();
+     finish_run();
+   end
+ 
