@@ -171,7 +171,7 @@ target                      result in ``build/``
 ``make rel24-slew``         sign-off's parasitics of the closing ECO's layout and the slew repairs,
                             ``rel24/flow/8_slew.odb`` and ``slew_final.gds``
 ``make rel24-signoff``      2.4's whole sign-off, then ``make rel24-checks``
-``make rel24-checks``       the grade's block checks, pins against 1.2's, regional clocks with 2.1's rule on
+``make rel24-checks``       the grade's block checks, pins against 2.0's, regional clocks with 2.1's rule on
                             the RTL and the routed netlist, region report and path classes
 ``make rel24-loop``         the closed loops of 2.4 and 2.3 in the model, replayed on 2.4's and 2.3's RTL,
                             ``rel24/loop/``

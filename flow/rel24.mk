@@ -116,7 +116,7 @@ $(REL24_FLOW)/slew_final.gds: $(REL24_FLOW)/8_slew.odb flow/gds_merge.py
 	$(GDS_MERGE) -rd def_file=$(REL24_FLOW)/slew_final.def -rd gds_file=$@ > $(REL24_FLOW)/logs/8_gds.log 2>&1 \
 		|| { tail -5 $(REL24_FLOW)/logs/8_gds.log; exit 1; }
 
-# the whole sign-off, then the grade's block checks and the pins against 1.2's, the regional clocks with
+# the whole sign-off, then the grade's block checks and the pins against 2.0's, the regional clocks with
 # 2.1's rule on the RTL and the routed netlist, the region report and the path classes, on the closing
 # ECO's layout and sign-off's parasitics of it. Utilization is judged at placement.
 REL24_SIGNOFF_OUT ?= build/signoff/dugong_tae_1125_rel24
@@ -126,7 +126,8 @@ REL24_CHECKS = DESIGN_JSON=$(REL24_SRC)/design.json CHECK_RTL="$(REL24_RTL)" SDC
 	GATING_DESIGN=$(REL24_FINAL_DB) VT_DEF=$(REL24_FLOW)/slew_final.def UTILIZATION_DEF=$(REL24_FLOW)/3_3_place_dp.def \
 	CLOCK_TREE_DESIGN=$(REL24_FINAL_DB) CLOCK_TREE_SPEF=$(REL24_SIGNOFF_OUT)/parasitics/SS.spef \
 	IDLE_POWER_DESIGN=$(REL24_FINAL_DB) IDLE_POWER_SPEF=$(REL24_SIGNOFF_OUT)/parasitics/SS.spef \
-	WORKLOAD_PLUSARGS=+period_ns=0.889 PINS_DEF=$(REL24_FLOW)/slew_final.def CHECKS_BUILD=build/checks_rel24
+	WORKLOAD_PLUSARGS=+period_ns=0.889 PINS_REFERENCE=$(GRADE_FLOW)/eco_final.def PINS_DEF=$(REL24_FLOW)/slew_final.def \
+	CHECKS_BUILD=build/checks_rel24
 REL24_CLOCKS = REGION_CLOCKS_SOURCE=$(REL24_SRC) REGION_CLOCKS_RELEASE=2.1
 REL24_REGIONS = REGION_REPORT=build/report_rel24 REGION_DESIGN=$(REL24_FINAL_DB) SDC_FUNC=$(GRADE_SDC_FUNC) \
 	REGION_SPEF_SS=$(REL24_SIGNOFF_OUT)/parasitics/SS.spef REGION_SPEF_FF=$(REL24_SIGNOFF_OUT)/parasitics/FF.spef \

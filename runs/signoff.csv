@@ -89,6 +89,24 @@ dugong_tae_1125_eco5,setup_slack_ns,0.003539
 dugong_tae_1125_eco5,synth_cells,46994
 dugong_tae_1125_eco5,timed_endpoints,31359
 dugong_tae_1125_eco5,wire_length_um,336643
+dugong_tae_1125_rel24,bench_bits_per_cycle,2
+dugong_tae_1125_rel24,bench_busy_end_ns,9534.78
+dugong_tae_1125_rel24,bench_busy_start_ns,8184.45
+dugong_tae_1125_rel24,bench_idle_end_ns,15903.5
+dugong_tae_1125_rel24,bench_idle_start_ns,14021.5
+dugong_tae_1125_rel24,cell_area_um2,8204.27
+dugong_tae_1125_rel24,core_area_um2,19707.5
+dugong_tae_1125_rel24,die_area_um2,20965.3
+dugong_tae_1125_rel24,excepted_endpoints,358
+dugong_tae_1125_rel24,exceptions,12
+dugong_tae_1125_rel24,hold_slack_ns,0.009894
+dugong_tae_1125_rel24,max_delays_ns,0.889
+dugong_tae_1125_rel24,period_ns,0.889
+dugong_tae_1125_rel24,power_mw,106.405
+dugong_tae_1125_rel24,setup_slack_ns,0.0002
+dugong_tae_1125_rel24,synth_cells,47021
+dugong_tae_1125_rel24,timed_endpoints,31499
+dugong_tae_1125_rel24,wire_length_um,345872
 dugong_tae_eco1,bench_bits_per_cycle,2
 dugong_tae_eco1,bench_busy_end_ns,9534.78
 dugong_tae_eco1,bench_busy_start_ns,8184.45
