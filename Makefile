@@ -94,7 +94,7 @@ CI_WIDE = $(shell threads=$$(( ($(THREADS) - $(CI_NARROW)) / 2 )); echo $$(( thr
 
 ci: model-test eco1-model-test eco2-model-test rel24-model-test
 	@mkdir -p $(CI_LOGS)
-	@echo "ci: threads $(CI_WIDE) for each bench lane and $(CI_NARROW) for the grade's, logs in $(CI_LOGS)"
+	@echo "ci: threads $(CI_WIDE) for each bench lane and $(CI_NARROW) for the layout's, logs in $(CI_LOGS)"
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(CI_LANES)
 
 ci-bench-24 ci-bench-10-12: CI_THREADS = $(CI_WIDE)

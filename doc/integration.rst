@@ -3,7 +3,8 @@ Integration notes
 
 Dugong-TAE is delivered as a hardened block, ``dugong_tae``, in two grades that share outline and pins: at
 1.0625 GHz from the routed database of release 1.2, and at 1.125 GHz from its own layout, release 2.0, or
-that layout with ECOs 3 to 5, releases 2.1 to 2.3 (section 1.125 GHz grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
+that layout with ECOs 3 to 5, releases 2.1 to 2.3, or from the layout of release 2.4 (section 1.125 GHz
+grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
 1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's function, ports and registers are
 specified in the plan and the interface document. This note gives what the chip level needs to place, connect,
 power and time it. The figures come from the layout built from commit e42ebd1 and its whole sign-off (run
@@ -180,6 +181,36 @@ at 243 ps at SS and 156 ps at FF, hclk at 121 and 73 ps, scan_clk in shift at 24
 workload the block takes 105.6 mW (est.), its standard cells idle at 5.7% of full load (1.90 mW), and the
 static drop is 2.14% (est.). Hold inside the block is +7.0 ps in shift and +9.0 ps in func at FF, as in 2.2.
 The figures come from 2.3's sign-off and ``make eco5-checks`` on its parasitics (layout of commit fd123f2).
+
+Release 2.4 of the grade is a new layout of the grade's flow, in 2.0's outline and with its pins, on
+sources that mend three faults of 2.3 (``runs/rel24.rst``). For software: a STATS_CLEAR_ALL that clk_ch has
+taken clears all 512 contexts when hresetn falls, and ch_ready waits for it; a sector whose every step
+meets an update starts no second update, so the strobe loads the set of the sector before; and with CTRL
+0x3 the target gradient holds an energy term, so equalizer and target adapted together keep the error
+rate near its lowest. CTRL 0x1 and 0x2 adapt as in 2.3, and registers, fields, reset values and ports are
+2.3's. ``make handoff`` builds its views in ``build/handoff_2_4/``. Its inputs keep, in ps:
+
+============  =========  =========  =========
+input         setup SS   hold FF    hold FF
+                         func       shift
+============  =========  =========  =========
+det_valid     +69.0      +39.1      +36.4
+det_dec       +71.8      +36.5      +33.7
+det_surv      +37.4      +36.1      +33.4
+det_best      +62.4      +36.2      +33.4
+eq_raw0       +12.4      +161.1     +10.0
+eq_raw1       +5.4       +169.9     +18.8
+eq_y          +0.2       +163.0     +11.8
+sec_gate      +9.6       +163.5     +12.3
+sec_strobe    +9.8       +163.4     +12.2
+============  =========  =========  =========
+
+eq_y is sign-off's figure; the path classes read it at -0.7 ps. The outputs keep det_tgt +40.0 ps of setup
+and eq_coef +274 ps at SS. clk_ch arrives at 248 ps at SS and 160 ps at FF, hclk at 102 and 60 ps, and
+scan_clk in shift at 250 and 160 ps. At the workload the block takes 106.4 mW (est.), its standard cells idle
+at 7.0% of full load (2.44 mW), and the static drop is 2.14% (est.). Hold inside the block is +13.0 ps in
+shift and +15.0 ps in func at FF. The figures come from 2.4's sign-off and ``make rel24-checks`` on its
+parasitics (layout of commit 045f5b6).
 
 Placement and routing
 ---------------------

@@ -70,6 +70,11 @@ release 2.2, ECO 4     42f750a   --release, PASS         +3.6       0          +
 ECO 5                  0e41cd3   ECO, detailed route     -7.7       -147.0     +10.9     n/a       0      55,322  59.9% util
 ECO 5 sign-off         0e41cd3   whole sign-off, FAIL    +3.5       0          +7.0      0         0      55,322  59.9% util
 ECO 5 sign-off 2       fd123f2   whole sign-off, PASS    +3.5       0          +7.0      0         0      55,322  59.9% util
+2.4 as an ECO          c4b9e01   ECO, detailed route     -449.6     n/a        n/a       n/a       33388  n/a     n/a
+2.4 layout             c4b9e01   detailed route, final   +3.7       0          +8.3      0         0      n/a     55.1% util
+2.4 closing ECO        c4b9e01   closing ECO             +3.7       0          +14.8     n/a       0      n/a     n/a
+2.4 sign-off           c4b9e01   whole sign-off, FAIL    +0.2       0          +9.9      0         0      56,276  60.3% util
+2.4 sign-off 2         045f5b6   whole sign-off, PASS    +0.2       0          +9.9      0         0      56,276  60.3% util
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -108,6 +113,8 @@ record                             decided
                                    plan, sign-off, before and after, port windows and the mask list
 ``eco5.rst``                       ECO 5: the history moves only with a new step, in all layers on
                                    2.2's layout: the two forms, runs, sign-off, G8 cases, mask list
+``rel24.rst``                      release 2.4: the three mends and the study behind the third, the ECO
+                                   that was not taken, the new layout, sign-off and the closed loops
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -150,3 +157,11 @@ commit fd123f2, with ECO 5's netlist before layout as sign-off's synthesized net
 record is commit 63dab03 (``eco5.rst``). ``eco5.png`` shows the routed layout with the history multiplexers,
 the enable cells and the SLVT swaps marked, ``eco5_spares.csv`` and ``eco5_masks.csv`` come from
 ``make eco5-spares`` and ``make masks-eco5``.
+
+The 2.4 rows ran in the work tree. The ECO row is the trial on 2.3's routed database, whose WNS is the
+worst changed register before routing and whose DRC count is the router's after two rounds; the trial's
+scripts were not kept (``rel24.rst``). The layout and closing ECO rows are the flow's own extraction of
+``make rel24`` and ``make rel24-eco``, with hold in shift. The first sign-off failed the bench's run count
+and four slews; the second ran with ``--record`` on ``make rel24-slew``'s layout, and its record is commit
+1b30d86. Utilization of the sign-off rows is sign-off's figure. ``rel24.png`` is the routed layout and
+``rel24_spares.csv`` comes from ``make rel24-spares``.

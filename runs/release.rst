@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 mends three faults of 2.3's function (a STATS_CLEAR_ALL cut by hresetn, a second update from a
+sector whose steps all meet the first, and the joint drift of CTRL 0x3) in patches on 2.3's sources
+(``eco/rel24/``), and lays the block out anew with the grade's flow, closing ECO and a slew repair stage
+(``flow/rel24.mk``, ``runs/rel24.rst``). It brings its sign-off configuration and record, the bench's new
+tests, the model's closed-loop cases, the spare table and 2.4's hand-off, and CI with 2.4's bench and
+flow. ``make signoff``, ``make handoff`` and ``make ci`` no longer build the layouts of 2.1 to 2.3, whose
+scripts stay and run at commit 72d3dfd.
+
+2.4's whole sign-off ran in the work tree with ``--record`` (SIGNOFF PASS, record 1b30d86), and ``make
+rel24-checks``, ``make rel24-loop``, ``make rel24-faults-23`` and ``make rel24-routed-equivalence`` passed
+there. No release run in a fresh clone (``make signoff`` with ``SIGNOFF_FLAGS=--release``) has been made for
+2.4, and its hand-off views were not built.
+
+Closed in 2.4
+~~~~~~~~~~~~~
+
+* A maintenance command that clk_ch has taken runs to its end when hresetn falls: a STATS_CLEAR_ALL clears
+  all 512 contexts and ch_ready waits for it (bench ``reset_h``).
+* A sector whose every step meets an update starts no update of its own (bench ``closed``).
+* With CTRL 0x3 the target gradient takes -4 g_i for each event, which bounds the target's energy, and the
+  closed loop holds 0 errors for 280 sectors where 2.3 climbs to 21.7% (``make rel24-loop``).
+
+Open at release 2.4
+~~~~~~~~~~~~~~~~~~~
+
+The list in the README's "Closed and open" section.
+
 Release 2.3
 -----------
 
