@@ -213,4 +213,8 @@ idle-power activity from ``make eco3-checks``. ``make eco4-checks`` and 2.2's ha
 sign-off in ``build/signoff/dugong_tae_1125_eco4``, which ``make eco5-plan`` and ``make eco5`` also read,
 with 2.2's idle-power activity from ``make eco4-checks``. ``make eco5-checks`` and 2.3's hand-off read those
 of ECO 5's sign-off in ``build/signoff/dugong_tae_1125_eco5``. ``make eco5-base`` runs the extraction alone
-for 2.0, 2.1 and 2.2 where no sign-off has left its parasitics.
+for 2.0, 2.1 and 2.2 where no sign-off has left its parasitics. ``make rel24-eco`` writes sign-off's
+parasitics of 2.4's routed layout to ``build/signoff/dugong_tae_1125_rel24_routed`` and reads them, ``make
+rel24-slew`` writes sign-off's parasitics and electrical reports of the closing ECO's layout to
+``build/signoff/dugong_tae_1125_rel24_eco`` and reads them, and ``make rel24-checks`` and 2.4's hand-off
+read those of 2.4's sign-off in ``build/signoff/dugong_tae_1125_rel24``.
