@@ -954,3 +954,59 @@ signs, so the history is read before any later shift and the patch moves no posi
        still failing behind the loaded inverters were given back by 18 standing cells on those paths taking
        the SLVT master of the same footprint. The plan then reads no failing end in any scene.
      - ``make eco5-plan`` (``build/eco5/plan/failing.txt``), and the ECO's sign-off (runs/eco5.rst)
+
+Review of release 2.4
+---------------------
+
+The patches of 2.4 (``eco/rel24/``) were worked against the Gradient array, Update and Resets sections and the
+interface's collisions and broken sector timing, from the RTL of the control group's executor, the gradient
+array's flags and target lanes and the extractor's target latch. Each row's outcome is that of the bench run
+or model run named, on 2.3's RTL and on 2.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - hresetn for 1 to 6 hclk cycles, 10 to 600 hclk cycles into a STATS_CLEAR_ALL after a sector that filled
+       all 512 contexts. 2.3's executor stopped at the context it was on (at 10 cycles 505 contexts kept their
+       entries, at 600 cycles 147), and ch_ready returned 111 clk_ch cycles after the command. The executor's
+       start state also dropped a command whose request fell there, and FLAGS_CLEAR needed the request. Row U3
+       had checked a SHADOW_WRITE, which waits in the executor's wait state, not a clear, which loops through
+       the release state.
+     - major
+     - A command that the executor has taken runs to its end whatever the request does. Only the acknowledge
+       follows the request, so hclk still takes none.
+     - reset_h (its clear points), ``make rel24-faults-23`` (reset_clear fails on 2.3 with 14 errors)
+   * - W2
+     - One step in L + 27 to L + 30 after a sector that ended in L (L + 31 to L + 34 at EQ_TAPS 12), or a short
+       sector whose steps all fall there. The step is refused as specified, but its sector end reaches the
+       update unit after the update has finished and starts a second update of the applied values, so the
+       strobe at L + 165 loads the unadapted set. A sector whose held steps meet the update as they leave
+       behaves the same.
+     - major
+     - Three flags beside the in-sector flags carry whether the sector had a step taken while no update ran,
+       and only such a sector ends. The specification says that a sector whose every step met an update
+       starts none.
+     - closed (collisions cases ``last_eq``, ``last_tgt``, ``range``, ``held``), ``make rel24-faults-23``
+       (met_sectors fails on 2.3 with 529 errors)
+   * - W3
+     - The issue's closed loop with CTRL 0x3 (reset value): the error rate falls to 0 and from sector 110 climbs
+       to 21.7% at sector 280 while g3, g4 and the taps beside the cursor walk negative. The margin's mean grows
+       with the target's path distances while the equalizer follows, and its noise is not in the mean.
+     - major
+     - Each event's target gradient takes -4 g_i while both adaptations run, the derivative of the margin less
+       twice the target's energy. CTRL 0x1 and 0x2 are unchanged.
+     - ``make rel24-loop`` (2.4 holds 0 errors for 280 sectors, 2.3's RTL follows 2.3's drifting loop and
+       fails 2.4's), the cases of every CTRL 0x3 test written again by 2.4's model
+   * - W4
+     - A sector whose steps all meet the update that starts when the regions close with a sector end waiting.
+       The model refuses such steps there (row U8), so no case drives it.
+     - minor
+     - none
+     - none (listed open)
