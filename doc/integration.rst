@@ -188,8 +188,9 @@ taken clears all 512 contexts when hresetn falls, and ch_ready waits for it; a s
 meets an update starts no second update, so the strobe loads the set of the sector before; and with CTRL
 0x3 the target gradient holds an energy term, so equalizer and target adapted together keep the error
 rate near its lowest. CTRL 0x1 and 0x2 adapt as in 2.3, and registers, fields, reset values and ports are
-2.3's. ``make handoff`` builds its views in ``build/handoff_2_4/``, but they have not been built and read
-back yet. Its inputs keep, in ps:
+2.3's. ``make handoff`` builds its views in ``build/handoff_2_4/``, but their read-back does not yet agree
+with sign-off (up to 5.5 ps optimistic at the equalizer ports), so the table below, from sign-off's
+parasitics, is the reference. Its inputs keep, in ps:
 
 ============  =========  =========  =========
 input         setup SS   hold FF    hold FF

@@ -15,7 +15,11 @@ scripts stay and run at commit 72d3dfd.
 2.4's whole sign-off ran in the work tree with ``--record`` (SIGNOFF PASS, record 1b30d86), and ``make
 rel24-checks``, ``make rel24-loop``, ``make rel24-faults-23`` and ``make rel24-routed-equivalence`` passed
 there. No release run in a fresh clone (``make signoff`` with ``SIGNOFF_FLAGS=--release``) has been made for
-2.4, and its hand-off views were not built.
+2.4. Its hand-off views were built after the grade's checks, region report and views (2.0's pins are their
+reference), and ``make handoff-rel24-check`` failed on 464 items: the views give eq_coef up to 5.5 ps more
+setup than sign-off at TT and FF and the equalizer inputs about 3.9 ps more hold at FF, against 2.6 ps at
+most for 2.3. The even offset points at the port capture registers' arrival that the hand-off constraints
+take, which was not traced.
 
 Closed in 2.4
 ~~~~~~~~~~~~~
