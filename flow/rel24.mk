@@ -117,8 +117,9 @@ $(REL24_FLOW)/slew_final.gds: $(REL24_FLOW)/8_slew.odb flow/gds_merge.py
 		|| { tail -5 $(REL24_FLOW)/logs/8_gds.log; exit 1; }
 
 # the whole sign-off, then the grade's block checks and the pins against 2.0's, the regional clocks with
-# 2.1's rule on the RTL and the routed netlist, the region report and the path classes, on the closing
-# ECO's layout and sign-off's parasitics of it. Utilization is judged at placement.
+# 2.1's rule on the RTL and the routed netlist, the region report and the path classes, on the
+# slew-repaired layout and sign-off's parasitics of it. Utilization is judged at placement. The pins are held to
+# 2.0's closing-ECO layout, which make signoff builds before 2.4.
 REL24_SIGNOFF_OUT ?= build/signoff/dugong_tae_1125_rel24
 REL24_FINAL_DB = $(REL24_FLOW)/8_slew.odb
 REL24_CHECKS = DESIGN_JSON=$(REL24_SRC)/design.json CHECK_RTL="$(REL24_RTL)" SDC_FUNC=$(GRADE_SDC_FUNC) \
