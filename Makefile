@@ -83,31 +83,31 @@ early: $(B)/3_2_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_place_gp.def --out $(SIGNOFF_EARLY)
 
 # continuous integration: the model tests, then three lanes side by side whose threads add up to THREADS,
-# for the bench of 2.4, for those of 1.0 and 1.2 in turn, and for 2.4's flow through global placement, its
+# for the bench of 2.5, for those of 1.0 and 1.2 in turn, and for 2.5's flow through global placement, its
 # equivalence proof and early sign-off; the layouts are left to make signoff
 CI_LOGS = build/ci
-CI_LANES = ci-bench-24 ci-bench-10-12 ci-layout-24
+CI_LANES = ci-bench-25 ci-bench-10-12 ci-layout-25
 CI_NARROW = $(shell threads=$$(( $(THREADS) / 4 )); echo $$(( threads > 0 ? threads : 1 )))
 CI_WIDE = $(shell threads=$$(( ($(THREADS) - $(CI_NARROW)) / 2 )); echo $$(( threads > 0 ? threads : 1 )))
 
 .PHONY: $(CI_LANES)
 
-ci: model-test eco1-model-test eco2-model-test rel24-model-test
+ci: model-test eco1-model-test eco2-model-test rel25-model-test
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: threads $(CI_WIDE) for each bench lane and $(CI_NARROW) for the layout's, logs in $(CI_LOGS)"
 	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(CI_LANES)
 
-ci-bench-24 ci-bench-10-12: CI_THREADS = $(CI_WIDE)
-ci-layout-24: CI_THREADS = $(CI_NARROW)
+ci-bench-25 ci-bench-10-12: CI_THREADS = $(CI_WIDE)
+ci-layout-25: CI_THREADS = $(CI_NARROW)
 
 # The bench and early targets take no core count, so a lane puts -j in front of the configuration. The
 # layout's make hands its configuration on unquoted, hence the second quotes.
 CI_MAKE = $(MAKE) --output-sync=none THREADS=$(CI_THREADS)
-ci-bench-24: CI_LANE = $(CI_MAKE) rel24-bench REL24_CONFIG='-j $(CI_THREADS) $(REL24_CONFIG)'
+ci-bench-25: CI_LANE = $(CI_MAKE) rel25-bench REL25_CONFIG='-j $(CI_THREADS) $(REL25_CONFIG)'
 ci-bench-10-12: CI_LANE = $(CI_MAKE) bench SIGNOFF_CONFIG='-j $(CI_THREADS) $(SIGNOFF_CONFIG)' \
 	&& $(CI_MAKE) eco2-bench ECO2_CONFIG='-j $(CI_THREADS) $(ECO2_CONFIG)'
-ci-layout-24: CI_LANE = $(CI_MAKE) rel24-ci-flow && $(CI_MAKE) rel24-equivalence \
-	&& $(CI_MAKE) rel24-early REL24_CONFIG='"-j $(CI_THREADS) $(REL24_CONFIG)"'
+ci-layout-25: CI_LANE = $(CI_MAKE) rel25-ci-flow && $(CI_MAKE) rel25-equivalence \
+	&& $(CI_MAKE) rel25-early REL25_CONFIG='"-j $(CI_THREADS) $(REL25_CONFIG)"'
 
 # each lane runs into its own log, printed whole when the lane ends
 $(CI_LANES):
@@ -190,7 +190,7 @@ signoff: $(B)/final.gds $(B)/final.png
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) rel24-signoff || status=1; \
+	$(MAKE) rel25-signoff || status=1; \
 	exit $$status
 
 clean-flow:
@@ -205,6 +205,7 @@ include flow/eco4.mk
 include flow/eco5.mk
 include flow/eco5_bench.mk
 include flow/rel24.mk
+include flow/rel25.mk
 include flow/handoff.mk
 include $(wildcard report/*.mk)
 include checks/checks.mk

@@ -57,24 +57,36 @@ REL24_HANDOFF = HANDOFF=build/handoff_2_4 HANDOFF_CHECK=build/handoff_check_2_4 
 	HANDOFF_GDS=$(REL24_FLOW)/slew_final.gds HANDOFF_SIGNOFF=$(REL24_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_rel24 \
 	HANDOFF_DEF=$(REL24_FLOW)/slew_final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef
 
+# release 2.5, the grade's flow on the 2.5 sources; its database and sign-off folder are set in
+# flow/rel25.mk
+REL25_HANDOFF = HANDOFF=build/handoff_2_5 HANDOFF_CHECK=build/handoff_check_2_5 HANDOFF_DB=$(REL25_FINAL_DB) \
+	HANDOFF_GDS=$(REL25_FLOW)/slew_final.gds HANDOFF_SIGNOFF=$(REL25_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_rel25 \
+	HANDOFF_DEF=$(REL25_FLOW)/slew_final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef
+
 # release 2.3, ECO 5 on 2.2 in all layers; its database and sign-off folder are set in flow/eco5.mk
 ECO5_HANDOFF = HANDOFF=build/handoff_2_3 HANDOFF_CHECK=build/handoff_check_2_3 HANDOFF_DB=$(ECO5_FINAL_DB) \
 	HANDOFF_GDS=$(ECO5_FLOW)/final.gds HANDOFF_SIGNOFF=$(ECO5_SIGNOFF_OUT) HANDOFF_REGIONS=build/report_eco5 \
 	HANDOFF_DEF=$(ECO5_FLOW)/final.def SDC_FUNC=$(GRADE_SDC_FUNC) HANDOFF_PINS_REFERENCE=build/handoff_1125/dugong_tae.lef \
 	HANDOFF_MASKS_FROM=$(ECO4_FLOW)/final.gds MASKS_OUT=runs/eco5_masks.csv HANDOFF_MASKS_SAME=
 
-.PHONY: handoff-rel24 handoff-rel24-check handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check handoff-eco5 handoff-eco5-check masks masks-eco4 \
+.PHONY: handoff-rel25 handoff-rel25-check handoff-rel24 handoff-rel24-check handoff-eco3 handoff-eco3-check handoff-eco4 handoff-eco4-check handoff-eco5 handoff-eco5-check masks masks-eco4 \
 	masks-eco5
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-views $(GRADE_HANDOFF)
-	$(MAKE) handoff-rel24
+	$(MAKE) handoff-rel25
 
 handoff-check:
 	$(MAKE) handoff-views-check
 	$(MAKE) handoff-views-check $(GRADE_HANDOFF)
-	$(MAKE) handoff-rel24-check
+	$(MAKE) handoff-rel25-check
+
+handoff-rel25:
+	$(MAKE) handoff-views $(REL25_HANDOFF)
+
+handoff-rel25-check:
+	$(MAKE) handoff-views-check $(REL25_HANDOFF)
 
 handoff-rel24:
 	$(MAKE) handoff-views $(REL24_HANDOFF)
