@@ -188,18 +188,22 @@ weight is ``w = min(THR_GRAD - m, 255)`` (1 to 255). With ``sgn(v)`` in {-1, 0, 
 difference ``delta(k) = r_ml(k) - r_c(k)``:
 
 * equalizer tap j of reader q (j = 0 to EQ_TAPS-1):
-  ``G_qj += w * sum over the window of sgn(delta(k)) * xq(k + CUR - j)``
+  ``G_qj += w * (sum over the window of sgn(delta(k)) * xq(k + CUR - j) - 4 (c_qj - r_qj))``, where the
+  term ``- 4 (c_qj - r_qj)`` is present only while CTRL.adapt_eq and CTRL.adapt_tgt are both set, c_qj is
+  the applied coefficient of the sector and r_qj its reset value (128 at the cursor, 0 elsewhere)
 * target tap i (i = 1 to 4):
   ``T_i += w * (sum over the window of (e_ml(k) a_ml(k-i) - e_c(k) a_c(k-i)) - 4 g_i)``, where the term
   ``- 4 g_i`` is present only while CTRL.adapt_eq and CTRL.adapt_tgt are both set, and g_i is the target
   with which the step was rebuilt
 
 These are the derivatives of the margin with respect to the coefficients, with the equalizer's taken as
-sign-data. With both adaptations on, the target's are those of ``m - 2 (g1^2 + g2^2 + g3^2 + g4^2)``. The
-margin alone keeps growing when the target takes larger path distances and the equalizer follows it,
-while the noise that the equalizer adds then is not in the margin's mean, so the error rate rises along
-that direction. The energy term bounds the target, and neither adaptation alone needs it. Each of the
-2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates. xq(k + CUR - j)
+sign-data. With both adaptations on, they are those of
+``m - 2 (g1^2 + g2^2 + g3^2 + g4^2) - 2 sum over q and j of (c_qj - r_qj)^2``. The margin's mean grows with
+the energy of the response that the equalizer and the target build together, while the noise that the
+equalizer adds is not in it. The energy term bounds the target and the departure term bounds the
+equalizer's departure from its reset set. Each is weighted with the event, as the margin is, and together
+they hold the pair against the margin's growth along the direction in which both grow. Neither adaptation
+alone needs them. Each of the 2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates. xq(k + CUR - j)
 reaches CUR positions past the newest window sample, so the raw samples of steps s-7 to s+3 are held.
 
 The gradient array takes each in-sector step once, at the first edge of its clock at which the step is new
@@ -209,7 +213,9 @@ clock, and gives the array ``grad_new``. Only a new step is accumulated, and onl
 running update sets grad_overrun. The sample history shifts only with a new step, so it holds the raw samples
 of the last eleven steps taken whatever the array's clock does while the step stands still. The in-sector
 flags and the sector end move on every edge of the array's clock. The array takes the target g1 to g4 from
-the extractor with the first in-sector step of each sector.
+the extractor, and the applied equalizer set from the update unit, with the first in-sector step of each
+sector; the strobe rules keep a load away from that step, so both are the set applied at the sector's first
+det_valid.
 
 Releases 1.0 to 2.2 shift the history on every edge of the array's clock (review row G8). There each edge
 that the array passes with the regions closed pushes the held step's samples again, and the equalizer
