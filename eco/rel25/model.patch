@@ -13,49 +13,16 @@
  
  
  @dataclass
-@@ -181,8 +181,9 @@ def step_inputs(model, steps, decisions, words, y, raw, taps):
-     return ml_bits, survivors, samples, history
- 
- 
--def step_gradients(model, ml_bits, survivors, samples, history, target, config):
--    """Gradient contributions of every step in coefficient index order, with each step's margin."""
-+def step_gradients(model, ml_bits, survivors, samples, history, target, config, equalizer=None):
-+    """Gradient contributions of every step in coefficient index order, with each step's margin.
-+    equalizer is the sector's equalizer set, which the gradient takes while both adaptations run."""
-     span, low = model.SPAN, model.WINDOW_LOW
-     window = span - low
-     count = len(ml_bits)
-@@ -221,13 +222,17 @@ def step_gradients(model, ml_bits, survivors, samples, history, target, config):
-     # equalizer taps
-     signs = np.sign(rebuilds[:, 0] - rebuilds[rows, chosen])
-     raw_low = low + cursor - (taps - 1)
--    equalizer = np.empty((count, 2, taps), dtype=np.int64)
-+    lanes = np.empty((count, 2, taps), dtype=np.int64)
-     for j in range(taps):
-         offset = low + cursor - j - raw_low
--        equalizer[:, :, j] = (signs[:, None, :] * history[:, :, offset:offset + window]).sum(-1)
-+        lanes[:, :, j] = (signs[:, None, :] * history[:, :, offset:offset + window]).sum(-1)
-+    joint = config.adapt_eq and config.adapt_tgt
-+    if joint and getattr(model, "EQ_DEPARTURE", 0):
-+        departure = np.asarray(equalizer[:2 * taps]) - np.asarray(model.reset_coefficients(taps)[:2 * taps])
-+        lanes -= (model.EQ_DEPARTURE * departure).reshape(1, 2, taps)
- 
-     # target taps
--    energy = getattr(model, "TARGET_ENERGY", 0) if config.adapt_eq and config.adapt_tgt else 0
-+    energy = getattr(model, "TARGET_ENERGY", 0) if joint else 0
-     ml_errors, other_errors = errors[:, 0], errors[rows, chosen]
-     ml_levels, other_levels = levels[:, 0], levels[rows, chosen]
-     targets = np.empty((count, 4), dtype=np.int64)
-@@ -235,7 +240,7 @@ def step_gradients(model, ml_bits, survivors, samples, history, target, config):
-         targets[:, i - 1] = ((ml_errors * ml_levels[:, low - i:span - i]).sum(-1)
+@@ -236,7 +236,7 @@ def step_gradients(model, ml_bits, survivors, samples, history, target, config):
                               - (other_errors * other_levels[:, low - i:span - i]).sum(-1) - energy * g[i])
  
--    contributions = np.concatenate([equalizer.reshape(count, 2 * taps), targets], axis=1) * weight[:, None]
-+    contributions = np.concatenate([lanes.reshape(count, 2 * taps), targets], axis=1) * weight[:, None]
-     return contributions, margin
+     contributions = np.concatenate([equalizer.reshape(count, 2 * taps), targets], axis=1) * weight[:, None]
+-    return contributions, margin
++    return contributions, margin, weight
  
  
-@@ -266,16 +271,17 @@ class Loop:
+ def accumulate(contributions, bits=32):
+@@ -266,16 +266,17 @@ class Loop:
      errors: list
  
  
@@ -63,8 +30,9 @@
 +def run_loop(model, ctrl=0x3, taps=10, seed=1, sectors=280, steps=STEPS, thr_grad=600, tgt_main=40, eq_shift=25,
 +             tgt_shift=23, sigma=SIGMA):
      """Sector after sector: equalize and detect with the applied set up to and including the strobe's
-     cycle, take the sector's gradients, and update the set that the strobe loads."""
+-    cycle, take the sector's gradients, and update the set that the strobe loads."""
 -    config = loop_config(model, ctrl, taps)
++    cycle, take the sector's gradients and weight sum, and update the set that the strobe loads."""
 +    config = loop_config(model, ctrl, taps, thr_grad, tgt_main, eq_shift, tgt_shift)
      timeline = Timeline.build(sectors, steps, config.align_delay)
      rng = np.random.default_rng(seed)
@@ -76,16 +44,19 @@
      truth = bits[0::2] | bits[1::2] << 1
  
      y = np.zeros(2 * total, dtype=np.int64)
-@@ -299,7 +305,7 @@ def run_loop(model, ctrl=0x3, taps=10, seed=1, sectors=280, steps=STEPS):
+@@ -299,8 +300,10 @@ def run_loop(model, ctrl=0x3, taps=10, seed=1, sectors=280, steps=STEPS):
          errors.append(int((wrong & 1).sum() + (wrong >> 1).sum()))
  
          inputs = step_inputs(model, sector_steps, decisions, viterbi.words, y, raw, taps)
 -        contributions, _ = step_gradients(model, *inputs, target, config)
-+        contributions, _ = step_gradients(model, *inputs, target, config, applied[:2 * taps])
++        contributions, _, weights = step_gradients(model, *inputs, target, config)
          totals = [int(v) for v in accumulate(contributions)]
++        if hasattr(model, "WEIGHT_MAX"):
++            totals.append(min(int(weights.sum()), model.WEIGHT_MAX))
          gradients.append(totals)
          applied = model.update_coefficients(applied, totals, config)
-@@ -380,6 +386,8 @@ def main(arguments):
+         sets.append(applied)
+@@ -380,6 +383,8 @@ def main(arguments):
      parser.add_argument("--taps", type=int, choices=(10, 12), default=10)
      parser.add_argument("--seed", type=int, default=1)
      parser.add_argument("--sectors", type=int, default=280)
@@ -94,7 +65,7 @@
      parser.add_argument("--out", default=None, help="folder that holds the case folders")
      parser.add_argument("--name", default=None)
      parser.add_argument("--expect", choices=("hold", "drift"), default=None,
-@@ -393,7 +401,8 @@ def main(arguments):
+@@ -393,7 +398,8 @@ def main(arguments):
      name = options.name or f"loop_c{options.ctrl}_t{options.taps}_s{options.seed}"
      out = options.out or CASES
      clock = time.time()
@@ -104,7 +75,7 @@
      loop_seconds = time.time() - clock
  
      clock = time.time()
-@@ -408,7 +417,8 @@ def main(arguments):
+@@ -408,7 +414,8 @@ def main(arguments):
      clock = time.time()
      timeline = loop.timeline
      sectors = [(first, first + timeline.steps - 1) for first in timeline.firsts]
@@ -114,23 +85,6 @@
                 f"model {os.path.abspath(options.model)}.")
      case = Case(name, options.seed, loop.config, coefficients, sectors, timeline.strobes, timeline.cycles,
                  summary)
---- a/model/gen_sweep.py
-+++ b/model/gen_sweep.py
-@@ -97,10 +97,11 @@ def cached(function):
-     """Extraction with the same ports repeats in every case of a sector end, so it is done once."""
-     results = {}
- 
--    def extract(ml_bits, survivors, samples, target):
--        key = (tuple(ml_bits), tuple(survivors), tuple(samples), tuple(target))
-+    def extract(ml_bits, survivors, samples, target, equalizer=None):
-+        key = (tuple(ml_bits), tuple(survivors), tuple(samples), tuple(target),
-+               None if equalizer is None else tuple(equalizer))
-         if key not in results:
--            results[key] = function(ml_bits, survivors, samples, target)
-+            results[key] = function(ml_bits, survivors, samples, target, equalizer)
-         return results[key]
-     return extract
- 
 new file mode 100644
 --- /dev/null
 +++ b/model/loop_study.py
@@ -209,65 +163,20 @@ new file mode 100644
 +    sys.exit(main(sys.argv[1:]))
 --- a/model/tae_model.py
 +++ b/model/tae_model.py
-@@ -47,6 +47,9 @@ SMALL_MAX = (1 << 16) - 1
+@@ -45,8 +45,10 @@ COUNT_MAX = (1 << 20) - 1
+ SUM_MAX = (1 << 28) - 1
+ SMALL_MAX = (1 << 16) - 1
  ACCUMULATOR_BITS = 32
- # weight of the target energy in each event's target gradient while both adaptations run
- TARGET_ENERGY = 4
-+# weight of the equalizer set's departure from the reset set in each event's equalizer gradient while both
-+# adaptations run
-+EQ_DEPARTURE = 4
+-# weight of the target energy in each event's target gradient while both adaptations run
+-TARGET_ENERGY = 4
++# While both adaptations run, the update takes from each total the departure of its coefficient from the
++# reset value times 2^(q + DEPARTURE_SHIFT), 2^q being the highest power of two in the sector's weight sum.
++DEPARTURE_SHIFT = 3
++WEIGHT_MAX = (1 << 24) - 1
  
  
  def signed(value, bits):
-@@ -227,6 +230,7 @@ class Extraction:
-     competitors: list
-     differences: list
-     target: list = None
-+    equalizer: list = None
- 
-     @property
-     def chosen(self):
-@@ -287,11 +291,12 @@ def classify(ml_bits, other_bits):
-     return kind, pattern, differences
- 
- 
--def extract(ml_bits, survivors, samples, target):
-+def extract(ml_bits, survivors, samples, target, equalizer=None):
-     """Event of one step.
- 
-     ml_bits: 16 final decisions b(2s-14) to b(2s+1); survivors: words of steps s-1 down to s-5;
--    samples: the 12 equalized samples y(2s-10) to y(2s+1); target: g0 to g4.
-+    samples: the 12 equalized samples y(2s-10) to y(2s+1); target: g0 to g4; equalizer: the sector's
-+    equalizer set, which the gradient takes while both adaptations run.
-     """
-     ml = build_path(list(ml_bits), samples, target)
-     own = ml_bits[11] << 1 | ml_bits[10]
-@@ -306,7 +311,8 @@ def extract(ml_bits, survivors, samples, target):
-     slot = min(range(3), key=lambda k: (competitors[k].margin, k))
-     kind, pattern, differences = classify(ml.bits, competitors[slot].bits)
-     event = Event(type=kind, pattern=pattern, margin=competitors[slot].margin, slot=slot)
--    return Extraction(event=event, ml=ml, competitors=competitors, differences=differences, target=list(target))
-+    return Extraction(event=event, ml=ml, competitors=competitors, differences=differences, target=list(target),
-+                      equalizer=None if equalizer is None else list(equalizer))
- 
- 
- def gradient_weight(margin, thr_grad):
-@@ -325,6 +331,8 @@ def gradient(extraction, raw, config, weight):
-     ml = extraction.ml
-     other = extraction.chosen
-     signs = [sign(a - b) for a, b in zip(ml.rebuild, other.rebuild)]
-+    joint = config.adapt_eq and config.adapt_tgt
-+    start = reset_coefficients(taps)
-     values = []
-     for q in range(2):
-         samples = raw[q]
-@@ -333,10 +341,12 @@ def gradient(extraction, raw, config, weight):
-             for w, n in enumerate(range(WINDOW_LOW, SPAN)):
-                 if signs[w]:
-                     total += signs[w] * samples[n + cursor - j]
-+            if joint:
-+                index = q * taps + j
-+                total -= EQ_DEPARTURE * (extraction.equalizer[index] - start[index])
+@@ -336,13 +338,10 @@ def gradient(extraction, raw, config, weight):
              values.append(weight * total)
      ml_levels = [2 * bit - 1 for bit in ml.bits]
      other_levels = [2 * bit - 1 for bit in other.bits]
@@ -275,52 +184,112 @@ new file mode 100644
      for i in range(1, 5):
          total = 0
          for w, n in enumerate(range(WINDOW_LOW, SPAN)):
-@@ -796,6 +806,7 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
+             total += ml.error[w] * ml_levels[n - i] - other.error[w] * other_levels[n - i]
+-        if joint:
+-            total -= TARGET_ENERGY * extraction.target[i]
+         values.append(weight * total)
+     return values
+ 
+@@ -351,6 +350,15 @@ def accumulate(accumulators, values):
+     return [saturate(a + v, ACCUMULATOR_BITS) for a, v in zip(accumulators, values)]
+ 
+ 
++def new_accumulators(config):
++    """The gradient accumulators in coefficient index order, then the sector's weight sum."""
++    return [0] * (config.coefficient_count + 1)
++
++
++def accumulate_event(accumulators, values, weight):
++    return accumulate(accumulators[:-1], values) + [min(accumulators[-1] + weight, WEIGHT_MAX)]
++
++
+ def stats_fields(entry):
+     return entry & COUNT_MAX, (entry >> 20) & SUM_MAX, (entry >> 48) & SMALL_MAX
+ 
+@@ -367,10 +375,21 @@ def stats_add(entry, margin, thr_small):
+     return stats_entry(count, total, small)
+ 
+ 
++def departure_scale(weights):
++    """2^(q + DEPARTURE_SHIFT) for the highest power of two 2^q in the weight sum, 0 for none."""
++    return 1 << (weights.bit_length() - 1 + DEPARTURE_SHIFT) if weights else 0
++
++
+ def update_coefficients(applied, accumulators, config):
++    """accumulators holds the gradient sums and, after them, the sector's weight sum W."""
+     taps = config.eq_taps
++    count = config.coefficient_count
++    weights = accumulators[count] if len(accumulators) > count else 0
++    scale = departure_scale(weights) if config.adapt_eq and config.adapt_tgt else 0
++    start = reset_coefficients(taps)
+     values = []
+-    for index, (value, total) in enumerate(zip(applied, accumulators)):
++    for index, (value, total) in enumerate(zip(applied, accumulators[:count])):
++        total = saturate(total - (value - start[index]) * scale, ACCUMULATOR_BITS)
+         if index < 2 * taps:
+             values.append(saturate(value + (total >> config.eq_shift), 10) if config.adapt_eq else value)
+         else:
+@@ -796,7 +815,7 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
      complete = False
      pending = None
      target = (0, 0, 0, 0, 0)
-+    equalizer = [0] * (2 * taps)
-     accumulators = [0] * config.coefficient_count
+-    accumulators = [0] * config.coefficient_count
++    accumulators = new_accumulators(config)
      stats = [0] * CONTEXTS
      events = [None] * len(stimulus)
-@@ -946,6 +957,7 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
-             applied = control.applied
-         if cycle.valid and (c == 0 or not stimulus[c - 1].valid):
-             target = (config.tgt_main, *applied[2 * taps:2 * taps + 4])
-+            equalizer = applied[:2 * taps]
+     strobes = []
+@@ -843,11 +862,11 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
+             gradients.append((last, accumulators))
+             edge, close = (last + SECTOR_END_EDGES, None) if arrived else end_edge(last)
+             control.sector_end(edge, accumulators, close)
+-            accumulators = [0] * config.coefficient_count
++            accumulators = new_accumulators(config)
+             return
+         values = update_coefficients(applied, accumulators, config)
+         gradients.append((last, accumulators))
+-        accumulators = [0] * config.coefficient_count
++        accumulators = new_accumulators(config)
+         pending = (last, values, complete or pending is not None)
+         complete = False
+         updates += 1
+@@ -869,7 +888,7 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
+             live = True
+             weight = gradient_weight(extraction.event.margin, config.thr_grad)
+             if weight:
+-                accumulators = accumulate(accumulators, gradient(extraction, raw, config, weight))
++                accumulators = accumulate_event(accumulators, gradient(extraction, raw, config, weight), weight)
  
-         if cycle.valid and leave[c] is not None:
-             # step inputs
-@@ -960,7 +972,7 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
-                 raw.append({n: ports.sample(ports.raw[q], c - align + ((n - 14) >> 1), n & 1)
-                             for n in range(raw_low, raw_high + 1)})
- 
--            extraction = extract(ml_bits, survivors, samples, target)
-+            extraction = extract(ml_bits, survivors, samples, target, equalizer)
-             event = extraction.event
-             events[c] = event
-             miss = (ports.get(ports.best, c - delay) & 0xF) != ml_state(ml_bits)
+     def execute(op, context):
+         nonlocal mismatches, strobe_miss, grad_overrun
+@@ -909,7 +928,7 @@ def run(config, coefficients, stimulus, check=True, short_gaps=False, broken_tai
+         updates = 0
+         strobe_miss = False
+         grad_overrun = False
+-        accumulators = [0] * config.coefficient_count
++        accumulators = new_accumulators(config)
+         update_cycles = range(0)
+         if control:
+             control.run_to(c - 1)
 --- a/model/test_loop.py
 +++ b/model/test_loop.py
-@@ -59,14 +59,16 @@ def test_step_gradients_match_the_model(ctrl, taps):
+@@ -59,7 +59,8 @@ def test_step_gradients_match_the_model(ctrl, taps):
      decisions = viterbi.decisions(first - 7, first + steps)
      ml_bits, survivors, samples, history = gen_loop.step_inputs(model, sector, decisions, viterbi.words, y, raw,
                                                                  taps)
 -    contributions, margins = gen_loop.step_gradients(model, ml_bits, survivors, samples, history, target, config)
-+    contributions, margins = gen_loop.step_gradients(model, ml_bits, survivors, samples, history, target, config,
-+                                                     coefficients[:2 * taps])
++    contributions, margins, weights = gen_loop.step_gradients(model, ml_bits, survivors, samples, history, target,
++                                                              config)
  
      raw_low = model.WINDOW_LOW + config.cursor - (taps - 1)
      totals = [0] * config.coefficient_count
-     weighted = 0
-     for k in range(steps):
-         words = [sum(int(survivors[k, i, state]) << (2 * state) for state in range(16)) for i in range(5)]
--        extraction = model.extract([int(b) for b in ml_bits[k]], words, [int(v) for v in samples[k]], target)
-+        extraction = model.extract([int(b) for b in ml_bits[k]], words, [int(v) for v in samples[k]], target,
-+                                   coefficients[:2 * taps])
+@@ -69,6 +70,7 @@ def test_step_gradients_match_the_model(ctrl, taps):
+         extraction = model.extract([int(b) for b in ml_bits[k]], words, [int(v) for v in samples[k]], target)
          weight = model.gradient_weight(extraction.event.margin, config.thr_grad)
          assert extraction.event.margin == margins[k]
++        assert weight == weights[k]
          if weight:
+             weighted += 1
+             window = [{n: int(history[k, q, n - raw_low]) for n in range(raw_low, model.SPAN + config.cursor)}
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -6,9 +6,9 @@ import pytest
@@ -330,17 +299,38 @@ new file mode 100644
 -from tae_model import (COUNT_MAX, OP_COEF_READ, OP_DIAG_READ, OP_FLAGS_CLEAR, OP_STATS_CLEAR,  # noqa: E402
 -                       OP_STATS_CLEAR_ALL, OP_STATS_READ, OVERRUN_BIT, SMALL_MAX, SUM_MAX, TARGET_ENERGY, Close,
 -                       Config, Cycle,
-+from tae_model import (COUNT_MAX, EQ_DEPARTURE, OP_COEF_READ, OP_DIAG_READ, OP_FLAGS_CLEAR,  # noqa: E402
++from tae_model import (COUNT_MAX, OP_COEF_READ, OP_DIAG_READ, OP_FLAGS_CLEAR,  # noqa: E402
 +                       OP_STATS_CLEAR, OP_STATS_CLEAR_ALL, OP_STATS_READ, OVERRUN_BIT, SMALL_MAX, SUM_MAX,
-+                       TARGET_ENERGY, Close, Config, Cycle,
++                       WEIGHT_MAX, Close, Config, Cycle, departure_scale,
                         TimingError, accumulate, extract, gradient_weight, reset_coefficients, run, stats_add,
                         stats_entry, stats_fields, taken_ranges, trace_competitor, update_coefficients)
  
-@@ -236,6 +236,43 @@ def test_update_applied_by_strobe():
+@@ -221,21 +221,83 @@ def test_update_applied_by_strobe():
+     assert sum(1 for entry in result.stats if entry) == 1
+     assert result.diag() == [0, 1]
+ 
+-    # y matches the ML path, so T_i = -2 w (sum of g - 2 g_i) - 4 w g_i with both adaptations on, and every
+-    # G_0j = 3 w, G_1j = -6 w
++    # y matches the ML path, so each event gives T_i = -2 w (sum of g - 2 g_i), G_0j = 3 w and G_1j = -6 w.
++    # With both adaptations on the target totals take -g_i 2^(13 + 3), since W = 100 w = 8800, and the
++    # equalizer's, at their reset values, nothing.
+     weight = 400 - 312
++    scale = 1 << 16
++    assert departure_scale(100 * weight) == scale
+     expected = list(coefficients)
+     for j in range(10):
+         expected[j] += (3 * weight * 100) >> 8
+         expected[10 + j] += (-6 * weight * 100) >> 8
+     for i in range(1, 5):
+-        total = -2 * weight * 100 * (sum(TARGET) - 2 * TARGET[i]) - TARGET_ENERGY * weight * 100 * TARGET[i]
++        total = -2 * weight * 100 * (sum(TARGET) - 2 * TARGET[i]) - TARGET[i] * scale
+         expected[19 + i] = max(-128, min(127, TARGET[i] + (total >> 14)))
+     assert len(result.strobes) == 1
+     assert not result.strobes[0].miss
      assert result.strobes[0].coefficients == expected
  
  
-+def test_joint_equalizer_gradient_takes_the_departure_from_reset():
++def test_joint_update_takes_the_departure_from_reset():
 +    config = Config(ctrl=0x3, align_delay=20, surv_delay=9, thr_small=300, thr_grad=400,
 +                    eq_shift=8, tgt_shift=14, tgt_main=TARGET[0])
 +    coefficients = reset_coefficients()
@@ -354,20 +344,21 @@ new file mode 100644
 +    stimulus = constant_stimulus(config, sector, {end + 160}, end + 200)
 +    result = run(config, coefficients, stimulus)
 +
-+    # as above, with -EQ_DEPARTURE (c - r) in each event's equalizer gradient
++    # as above, with -(c - r) 2^16 in each equalizer total as well
 +    weight = 400 - 312
++    scale = 1 << 16
 +    expected = list(coefficients)
 +    for j in range(10):
 +        for q, step in enumerate((3, -6)):
 +            index = 10 * q + j
-+            total = weight * 100 * (step - EQ_DEPARTURE * departures[index])
++            total = weight * 100 * step - departures[index] * scale
 +            expected[index] = max(-512, min(511, expected[index] + (total >> 8)))
 +    for i in range(1, 5):
-+        total = -2 * weight * 100 * (sum(TARGET) - 2 * TARGET[i]) - TARGET_ENERGY * weight * 100 * TARGET[i]
++        total = -2 * weight * 100 * (sum(TARGET) - 2 * TARGET[i]) - TARGET[i] * scale
 +        expected[19 + i] = max(-128, min(127, TARGET[i] + (total >> 14)))
 +    assert result.strobes[0].coefficients == expected
 +
-+    # each adaptation alone takes no departure term
++    # each adaptation alone takes no departure
 +    for ctrl in (0x1, 0x2):
 +        config.ctrl = ctrl
 +        alone = run(config, coefficients, stimulus).strobes[0].coefficients
@@ -375,6 +366,27 @@ new file mode 100644
 +            step = ((3 * weight * 100) >> 8, (-6 * weight * 100) >> 8)
 +            assert alone[j] == coefficients[j] + (step[0] if ctrl == 0x1 else 0)
 +            assert alone[10 + j] == coefficients[10 + j] + (step[1] if ctrl == 0x1 else 0)
++
++
++def test_departure_scale_is_the_weight_sums_highest_power_of_two_times_eight():
++    assert [departure_scale(w) for w in (0, 1, 2, 3, 8191, 8192, WEIGHT_MAX)] == [
++        0, 8, 16, 16, 1 << 15, 1 << 16, 1 << 26]
++
++
++def test_departure_saturates_with_the_total():
++    config = Config(ctrl=0x3, eq_shift=20, tgt_shift=20)
++    applied = reset_coefficients()
++    applied[0] = 300
++    accumulators = [0] * (config.coefficient_count + 1)
++    accumulators[0] = (1 << 31) - 5
++    accumulators[-1] = WEIGHT_MAX
++    # 2^31 - 5 - 300 * 2^26 saturates to -2^31 before the shift
++    assert update_coefficients(applied, accumulators, config)[0] == -512
++    config.ctrl = 0x1
++    assert update_coefficients(applied, accumulators, config)[0] == 511
++    config.ctrl = 0x3
++    accumulators[-1] = 0
++    assert update_coefficients(applied, accumulators, config)[0] == 511
 +
 +
  def test_equalizer_gradient_uses_aligned_raw_samples():
