@@ -188,23 +188,15 @@ weight is ``w = min(THR_GRAD - m, 255)`` (1 to 255). With ``sgn(v)`` in {-1, 0, 
 difference ``delta(k) = r_ml(k) - r_c(k)``:
 
 * equalizer tap j of reader q (j = 0 to EQ_TAPS-1):
-  ``G_qj += w * (sum over the window of sgn(delta(k)) * xq(k + CUR - j) - 4 (c_qj - r_qj))``, where the
-  term ``- 4 (c_qj - r_qj)`` is present only while CTRL.adapt_eq and CTRL.adapt_tgt are both set, c_qj is
-  the applied coefficient of the sector and r_qj its reset value (128 at the cursor, 0 elsewhere)
+  ``G_qj += w * sum over the window of sgn(delta(k)) * xq(k + CUR - j)``
 * target tap i (i = 1 to 4):
-  ``T_i += w * (sum over the window of (e_ml(k) a_ml(k-i) - e_c(k) a_c(k-i)) - 4 g_i)``, where the term
-  ``- 4 g_i`` is present only while CTRL.adapt_eq and CTRL.adapt_tgt are both set, and g_i is the target
-  with which the step was rebuilt
+  ``T_i += w * sum over the window of (e_ml(k) a_ml(k-i) - e_c(k) a_c(k-i))``
+* weight sum: ``W += w``
 
 These are the derivatives of the margin with respect to the coefficients, with the equalizer's taken as
-sign-data. With both adaptations on, they are those of
-``m - 2 (g1^2 + g2^2 + g3^2 + g4^2) - 2 sum over q and j of (c_qj - r_qj)^2``. The margin's mean grows with
-the energy of the response that the equalizer and the target build together, while the noise that the
-equalizer adds is not in it. The energy term bounds the target and the departure term bounds the
-equalizer's departure from its reset set. Each is weighted with the event, as the margin is, and together
-they hold the pair against the margin's growth along the direction in which both grow. Neither adaptation
-alone needs them. Each of the 2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates. xq(k + CUR - j)
-reaches CUR positions past the newest window sample, so the raw samples of steps s-7 to s+3 are held.
+sign-data. Each of the 2 x EQ_TAPS + 4 accumulators is 32-bit signed and saturates, and W is 24-bit
+unsigned and saturates. xq(k + CUR - j) reaches CUR positions past the newest window sample, so the raw
+samples of steps s-7 to s+3 are held.
 
 The gradient array takes each in-sector step once, at the first edge of its clock at which the step is new
 at the extractor's output. A step is new from the extractor's edge that puts it there until the array's
@@ -212,10 +204,8 @@ clock has passed an edge with it there. The control group keeps this in ``grad_f
 clock, and gives the array ``grad_new``. Only a new step is accumulated, and only a new step that meets a
 running update sets grad_overrun. The sample history shifts only with a new step, so it holds the raw samples
 of the last eleven steps taken whatever the array's clock does while the step stands still. The in-sector
-flags and the sector end move on every edge of the array's clock. The array takes the target g1 to g4 from
-the extractor, and the applied equalizer set from the update unit, with the first in-sector step of each
-sector; the strobe rules keep a load away from that step, so both are the set applied at the sector's first
-det_valid.
+flags and the sector end move on every edge of the array's clock. W holds while the update runs and
+clears when it has finished.
 
 Releases 1.0 to 2.2 shift the history on every edge of the array's clock (review row G8). There each edge
 that the array passes with the regions closed pushes the held step's samples again, and the equalizer
@@ -246,11 +236,23 @@ flag falls there). A sector whose every step met an update starts none, so a str
 those steps met loads that update's set. It takes the accumulators one a cycle, in the order of the coefficient index below,
 clears each as it takes it, and writes
 
-* ``eq_new = sat10(eq_applied + (G >>> EQ_SHIFT))`` if CTRL.adapt_eq, else eq_applied,
-* ``g_new = sat8(g_applied + (T >>> TGT_SHIFT))`` if CTRL.adapt_tgt, else g_applied,
+* ``eq_new = sat10(eq_applied + (G' >>> EQ_SHIFT))`` if CTRL.adapt_eq, else eq_applied,
+* ``g_new = sat8(g_applied + (T' >>> TGT_SHIFT))`` if CTRL.adapt_tgt, else g_applied,
 
 into the shadow registers, where "applied" is the value in the output registers. sat10 and sat8 saturate
-to the signed range of 10 and 8 bits. When the last shadow is written the shadow set is marked complete.
+to the signed range of 10 and 8 bits. G' and T' are the accumulators G and T, except while CTRL.adapt_eq
+and CTRL.adapt_tgt are both set, when each takes its coefficient's departure from the reset value:
+``G' = sat32(G - (eq_applied - r) * D)`` and ``T' = sat32(T - g_applied * D)``, where r is the tap's reset
+value (128 at tap CUR, 0 elsewhere) and ``D = 2^(q + 3)`` for the highest power of two 2^q in W (D = 0 for
+W = 0), so D is between 4 W and 8 W.
+
+With both adaptations on, the totals are thus those of each event's ``m - (d/2) (sum of (c - r)^2)`` over
+every coefficient c, with d between 4 and 8. The margin's mean grows with the energy of the response that
+the equalizer and the target build together, while the noise that the equalizer adds is not in it. The
+target's departure from its reset value 0 is its energy term: it bounds the target, and the equalizer's
+departure from its reset set bounds the equalizer. Both scale with the sector's weight sum, as the
+margin's derivative does, and together they hold the pair against the margin's growth along the
+direction in which both grow. Neither adaptation alone needs them. When the last shadow is written the shadow set is marked complete.
 An in-sector event that reaches the gradient array while the update runs is not accumulated and sets the
 sticky flag grad_overrun.
 
