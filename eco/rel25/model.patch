@@ -1,3 +1,29 @@
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -428,6 +428,14 @@ def define_cases():
+                       "are clamped. The first result is loaded 17 cycles before the second sector's last "
+                       "det_valid, and the third sector follows after exactly 40 cycles with the new target.",
+                       sigma=1.0, common=0.5, bits=bits, mismatch=0.0, channel=[64, 0, -64, 0, 0]))
++    config = Config(ctrl=0x2, align_delay=64, surv_delay=33, thr_small=100, thr_grad=2047,
++                    eq_shift=8, tgt_shift=22, tgt_main=127)
++    sectors = sectors[:1]
++    strobes = [after(sectors, 0, config, 160)]
++    cases.append(Case("limits_tgt", 89, config, coefficients, sectors, strobes, after(sectors, 0, config, 200),
++                      "The first sector of the limits case with the target alone adapting, so that no departure "
++                      "from the reset value joins the saturated g4 total.",
++                      sigma=1.0, common=0.5, bits=bits, mismatch=0.0, channel=[64, 0, -64, 0, 0]))
+ 
+     # held
+     config = Config(ctrl=0x3, align_delay=64, surv_delay=32, thr_small=200, thr_grad=300,
+@@ -624,7 +632,7 @@ def main(arguments):
+         counts[case.name] = (len(stimulus), len(result.strobes))
+         total += len(stimulus)
+     print(f"total {total} cycles")
+-    assert total <= 45000
++    assert total <= 52000
+     if not options.names:
+         write_readme(cases, counts, options.cases)
+ 
 --- a/model/gen_loop.py
 +++ b/model/gen_loop.py
 @@ -41,9 +41,9 @@ def load_model(folder):

@@ -111,9 +111,13 @@
      if (lines < 1 || lines > STIM_DEPTH || sweep_total < 1 || sweep_total > SWEEP_DEPTH)
        give_up($sformatf("%scfg.hex gives %0d lines and %0d cases", folder, lines, sweep_total));
      align_delay = int'(cfg_mem[1][8:0]);
-@@ -2697,7 +2705,7 @@ module tb_dugong_tae;
+@@ -2695,9 +2703,10 @@ module tb_dugong_tae;
+         passes = 2;
+         activity = '{BUS_STATS, BUS_STATS};
        end
-       "lead", "freeze", "limits": loads.push_back(test_name);
+-      "lead", "freeze", "limits": loads.push_back(test_name);
++      "lead", "freeze": loads.push_back(test_name);
++      "limits": loads = '{"limits", "limits_tgt"};
        "gaps": loads = '{"gaps", "windows"};
 -      "settings": loads = '{"delays_long", "delays_short", "freeze"};
 +      "settings": loads = '{"delays_long", "delays_short", "freeze", "loop_thr"};
