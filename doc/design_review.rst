@@ -1010,3 +1010,29 @@ or model run named, on 2.3's RTL and on 2.4's.
      - minor
      - none
      - none (listed open)
+
+The patch of 2.5 (``eco/rel25/``) was worked against the Gradient array and Update sections, from the RTL of
+the gradient array's lanes and the update unit's accumulator reads. The row's outcome is that of the runs named, on 2.4's RTL and on 2.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W5
+     - The closed loop of row W3 with CTRL 0x3 at THR_GRAD 1200: the error rate falls to 0, then the taps
+       past the cursor and g3, g4 walk negative together, y clips more and more often, and the error rate of
+       the last ten of 280 sectors is 47%. With weights near 255 for most events the margin's mean rules,
+       and the energy term bounds the target for a given equalizer but not the equalizer, which the target
+       follows. Open in 1.0 to 2.4 by their RTL.
+     - major
+     - With both adaptations on, the update takes from each total (c - r) D, the departure of its coefficient
+       from the reset value, with D between 4 and 8 times the sector's weight sum W, for the equalizer as for
+       the target, whose departure replaces 2.4's per-event energy term. CTRL 0x1 and 0x2 are unchanged.
+     - settings (closed loop at THR_GRAD 1200, fails on 2.4 with 30 errors, ``make rel25-faults-24``),
+       ``make rel25-loop`` (2.5 holds at THR_GRAD 600 to 2047 on the model and the RTL, 2.4's RTL follows
+       2.4's drifting loop and fails 2.5's), the cases of every CTRL 0x3 test written again by 2.5's model

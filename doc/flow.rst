@@ -34,6 +34,11 @@ closing ECO is the grade's, and a last stage repairs slews on sign-off's parasit
 2.1 to 2.3 are no longer part of ``make signoff``, ``make handoff`` or ``make ci``. Their scripts stay in
 ``flow/`` (``eco3*``, ``eco4*``, ``eco5*``) and run at commit 72d3dfd, and their patches still make the
 2.4 sources.
+Release 2.5 is a new layout of the same kind (``flow/rel25.mk``) on the 2.5 sources, which are 2.4's with
+the patches in ``eco/rel25/``, and its model writes every test case of 2.5 into
+``build/rel25/src/tests/cases``. 2.4's layout is no longer part of ``make signoff``, ``make handoff`` or
+``make ci``. Its targets stay in ``flow/rel24.mk`` and run at commit e54a125, and its patches still make the
+2.5 sources.
 
 =======  ====================  ===========================================  =====================================
 release  make target           layout in ``build/``                         sign-off configuration
@@ -46,6 +51,7 @@ release  make target           layout in ``build/``                         sign
 2.2      ``make eco4``         ``eco4/flow/final.gds``                      ``signoff/dugong_tae_1125_eco4.toml``
 2.3      ``make eco5``         ``eco5/flow/final.gds``                      ``signoff/dugong_tae_1125_eco5.toml``
 2.4      ``make rel24-slew``   ``rel24/flow/slew_final.gds``                ``signoff/dugong_tae_1125_rel24.toml``
+2.5      ``make rel25-slew``   ``rel25/flow/slew_final.gds``                ``signoff/dugong_tae_1125_rel25.toml``
 =======  ====================  ===========================================  =====================================
 
 The limits are ``signoff/dugong_tae.limits.toml`` for 1.x and ``signoff/dugong_tae_1125.limits.toml`` for
@@ -57,10 +63,10 @@ Targets
 ==========================  ==============================================================================
 target                      result in ``build/``
 ==========================  ==============================================================================
-``make ci``                 the test command: the model tests of the 1.0, 1.1, 1.2 and 2.4 sources, then
-                            three lanes side by side, ``make rel24-bench``, ``make bench`` and ``make
-                            eco2-bench``, and ``make rel24-ci-flow``, ``make rel24-equivalence`` and
-                            ``make rel24-early``, with their logs in ``ci/``
+``make ci``                 the test command: the model tests of the 1.0, 1.1, 1.2 and 2.5 sources, then
+                            three lanes side by side, ``make rel25-bench``, ``make bench`` and ``make
+                            eco2-bench``, and ``make rel25-ci-flow``, ``make rel25-equivalence`` and
+                            ``make rel25-early``, with their logs in ``ci/``
 ``make model-test``         the reference model's tests
 ``make bench``              ``signoff`` on the 1.0 sources (lock, design, bench, coverage, mutants),
                             ``signoff_bench/``
@@ -152,12 +158,32 @@ target                      result in ``build/``
 ``make eco5-picture``       ``runs/eco5.png``, the routed layout with ECO 5's cells marked
 ``make masks-eco5``         ``runs/eco5_masks.csv``, the shapes on each GDS layer that differ between 2.2
                             and 2.3
-``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0 and ``handoff_2_4/`` of
-                            2.4: database, GDS, LEF, Liberty of both modes for SS, TT and FF, netlist,
+``make handoff``            ``handoff/`` of release 1.2, ``handoff_1125/`` of 2.0 and ``handoff_2_5/`` of
+                            2.5: database, GDS, LEF, Liberty of both modes for SS, TT and FF, netlist,
                             SPEF, SDC, trunk plan and region report
 ``make handoff-check``      every hand-off view read back, ``handoff_check/handoff_check.txt``,
-                            ``handoff_check_1125/`` and ``handoff_check_2_4/``, with each abstract's pins
-                            against 1.2's (2.0) or 2.0's (2.4)
+                            ``handoff_check_1125/`` and ``handoff_check_2_5/``, with each abstract's pins
+                            against 1.2's (2.0) or 2.0's (2.5)
+``make rel25-src``          the 2.5 sources (the patches of ECO 1, 2, 3, 5, 2.4 and 2.5) and their cases,
+                            ``rel25/src``
+``make rel25-bench``        ``signoff`` on the 2.5 sources (lock, design, bench, coverage, mutants)
+``make rel25``              the 2.5 layout from synthesis to GDS, ``rel25/flow/final.gds``
+``make rel25-ci-flow``      2.5's flow through global placement, with the checks of ``make ci-flow``
+``make rel25-equivalence``  proof of 2.5's placed netlist against the 2.5 RTL, and
+                            ``rel25-routed-equivalence`` of the netlist that sign-off takes
+``make rel25-early``        ``signoff run --early`` on 2.5's placed DEF, ``signoff_early_rel25/``
+``make rel25-eco``          sign-off's parasitics of the routed layout, the port plan and the closing ECO,
+                            ``rel25/flow/7_eco.odb`` and ``eco_final.gds``
+``make rel25-slew``         sign-off's parasitics of the closing ECO's layout and the slew repairs,
+                            ``rel25/flow/8_slew.odb`` and ``slew_final.gds``
+``make rel25-signoff``      2.5's whole sign-off, then ``make rel25-checks``
+``make rel25-checks``       the grade's block checks, pins against 2.0's, regional clocks with 2.1's rule on
+                            the RTL and the routed netlist, region report and path classes
+``make rel25-loop``         the closed loops of 2.5 and 2.4 in the model at THR_GRAD 600 to 2047, replayed on
+                            2.5's RTL at 10 and 12 taps and on 2.4's RTL, ``rel25/loop/``
+``make rel25-faults-24``    the bench's settings test, with its closed loop at THR_GRAD 1200, on 2.4's RTL,
+                            which must fail
+``make rel25-picture``      ``runs/rel25.png``, and ``rel25-spares`` ``runs/rel25_spares.csv``
 ``make rel24-src``          the 2.4 sources (the patches of ECO 1, 2, 3, 5 and 2.4) and their cases,
                             ``rel24/src``
 ``make rel24-bench``        ``signoff`` on the 2.4 sources (lock, design, bench, coverage, mutants)
@@ -179,7 +205,7 @@ target                      result in ``build/``
                             update on 2.3's RTL, which must fail
 ``make rel24-picture``      ``runs/rel24.png``, and ``rel24-spares`` ``runs/rel24_spares.csv``
 ``make signoff``            the whole sign-off of 1.0 with its block checks, then ECO 1, ECO 2, the
-                            grade and 2.4, each with its whole sign-off and checks
+                            grade and 2.5, each with its whole sign-off and checks
                             (``SIGNOFF_FLAGS=--record`` or ``--release``)
 ``make region-report``      latency, skew and power by region, ``report/regions.txt``
 ``make path-classes``       worst slack of each path class in both modes, ``paths/``

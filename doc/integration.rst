@@ -3,8 +3,8 @@ Integration notes
 
 Dugong-TAE is delivered as a hardened block, ``dugong_tae``, in two grades that share outline and pins: at
 1.0625 GHz from the routed database of release 1.2, and at 1.125 GHz from its own layout, release 2.0, or
-that layout with ECOs 3 to 5, releases 2.1 to 2.3, or from the layout of release 2.4 (section 1.125 GHz
-grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
+that layout with ECOs 3 to 5, releases 2.1 to 2.3, or from the layouts of releases 2.4 and 2.5 (section
+1.125 GHz grade). The views of both are built by ``make handoff``; those of 1.2 come from the routed database of release
 1.2, which is release 1.0's layout with ECO 1 and ECO 2. The engine's function, ports and registers are
 specified in the plan and the interface document. This note gives what the chip level needs to place, connect,
 power and time it. The figures come from the layout built from commit e42ebd1 and its whole sign-off (run
@@ -186,9 +186,10 @@ Release 2.4 of the grade is a new layout of the grade's flow, in 2.0's outline a
 sources that mend three faults of 2.3 (``runs/rel24.rst``). For software: a STATS_CLEAR_ALL that clk_ch has
 taken clears all 512 contexts when hresetn falls, and ch_ready waits for it; a sector whose every step
 meets an update starts no second update, so the strobe loads the set of the sector before; and with CTRL
-0x3 the target gradient holds an energy term, so equalizer and target adapted together keep the error
-rate near its lowest. CTRL 0x1 and 0x2 adapt as in 2.3, and registers, fields, reset values and ports are
-2.3's. ``make handoff`` builds its views in ``build/handoff_2_4/``, but their read-back does not yet agree
+0x3 the target gradient holds an energy term, with which equalizer and target adapted together keep the
+error rate near its lowest at THR_GRAD 600, while from about 850 up it climbs back on some channels
+(review row W5, mended in 2.5). CTRL 0x1 and 0x2 adapt as in 2.3, and registers, fields, reset values and
+ports are 2.3's. ``make handoff`` builds its views in ``build/handoff_2_4/``, but their read-back does not yet agree
 with sign-off (up to 5.5 ps optimistic at the equalizer ports), so the table below, from sign-off's
 parasitics, is the reference. Its inputs keep, in ps:
 
@@ -213,6 +214,35 @@ scan_clk in shift at 250 and 160 ps. At the workload the block takes 106.4 mW (e
 at 7.0% of full load (2.44 mW), and the static drop is 2.14% (est.). Hold inside the block is +13.0 ps in
 shift and +15.0 ps in func at FF. The figures come from 2.4's sign-off and ``make rel24-checks`` on its
 parasitics (layout of commit 045f5b6).
+
+Release 2.5 of the grade is a new layout of the same kind on sources that mend the joint update of
+CTRL 0x3 (``runs/rel25.rst``). For software: with CTRL 0x3 the update takes from each total its
+coefficient's departure from the reset value, scaled with the sector's weight sum, so equalizer and target
+adapted together keep the error rate near its lowest in the closed loops at THR_GRAD 300 to 2047 and
+TGT_MAIN 38 to 64 (plan, Update). CTRL 0x1 and 0x2 adapt as in 2.4, and registers, fields, reset values,
+ports and the update's timing are 2.4's. ``make handoff`` builds its views in ``build/handoff_2_5/``; they
+were not built for this release. Its inputs keep, in ps, from the path classes on sign-off's parasitics:
+
+============  =========  =========  =========
+input         setup SS   hold FF    hold FF
+                         func       shift
+============  =========  =========  =========
+det_valid     +57.9      +37.9      +35.1
+det_dec       +34.5      +39.2      +36.4
+det_surv      +25.6      +13.0      +10.3
+det_best      +34.4      +13.9      +11.1
+eq_raw0       +9.3       +156.3     +3.0
+eq_raw1       +8.8       +164.4     +11.1
+eq_y          +9.5       +157.5     +4.1
+sec_gate      +8.3       +154.7     +1.3
+sec_strobe    +9.9       +154.8     +1.4
+============  =========  =========  =========
+
+Sign-off reads sec_gate's setup at +8.0 ps and its shift hold at +1.2 ps. The outputs keep det_tgt +28.1
+ps of setup and eq_coef +218.2 ps at SS. At the workload the block takes 106.1 mW (est.), its standard
+cells idle at 7.8% of full load (2.71 mW), and the static drop is 2.14% (est.). Hold inside the block is
++14.2 ps in shift and +15.6 ps in func at FF. The figures come from 2.5's sign-off and ``make
+rel25-checks`` on its parasitics (layout of commit eb0cf26, sign-off of commit ebdfebe).
 
 Placement and routing
 ---------------------

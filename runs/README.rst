@@ -75,6 +75,12 @@ ECO 5 sign-off 2       fd123f2   whole sign-off, PASS    +3.5       0          +
 2.4 closing ECO        c4b9e01   closing ECO             +3.7       0          +14.8     n/a       0      n/a     n/a
 2.4 sign-off           c4b9e01   whole sign-off, FAIL    +0.2       0          +9.9      0         0      56,276  60.3% util
 2.4 sign-off 2         045f5b6   whole sign-off, PASS    +0.2       0          +9.9      0         0      56,276  60.3% util
+2.5, lanes form        d92c988   whole sign-off, PASS    +13.0      0          +7.3      3         0      58,658  59.2% placed
+2.5, exact product     work      detailed placement      -72.6      -2,235     n/a       n/a       n/a    n/a     58.5% placed
+2.5 layout             eb0cf26   detailed route, final   +0.3       0          +7.5      4         0      n/a     57.2% placed
+2.5 closing ECO        eb0cf26   closing ECO             +1.7       0          +13.7     n/a       0      n/a     n/a
+2.5 sign-off           eb0cf26   whole sign-off, PASS    +8.0       0          +1.2      0         0      56,282  57.2% placed
+2.5 sign-off 2         ebdfebe   whole sign-off, PASS    +8.0       0          +1.2      0         0      56,282  57.2% placed
 =====================  ========  ======================  =========  =========  ========  ========  =====  ======  =============
 
 Synthesis slack is before any repair, with ideal clocks and wires estimated by fan-out. From the clock
@@ -115,6 +121,9 @@ record                             decided
                                    2.2's layout: the two forms, runs, sign-off, G8 cases, mask list
 ``rel24.rst``                      release 2.4: the three mends and the study behind the third, the ECO
                                    that was not taken, the new layout, sign-off and the closed loops
+``rel25.rst``                      release 2.5: the joint update's departure from the reset set, the
+                                   study, the two forms that failed utilization, the new layout,
+                                   sign-off and the closed loops
 =================================  ==========================================================
 
 The closure runs 1 and 2 ran with settings that were changed before commit 91a1038 (``HOLD_MARGIN`` of
@@ -165,3 +174,13 @@ scripts were not kept (``rel24.rst``). The layout and closing ECO rows are the f
 and four slews; the second ran with ``--record`` on ``make rel24-slew``'s layout, and its record is commit
 1b30d86. Utilization of the sign-off rows is sign-off's figure. ``rel24.png`` is the routed layout and
 ``rel24_spares.csv`` comes from ``make rel24-spares``.
+
+The 2.5 rows ran in the work tree. The lanes form is the first form of the mend, whose layout passed
+sign-off but failed the block check of utilization at placement; the exact product row is the second form,
+stopped at detailed placement for its utilization, and its scripts differ from commit eb0cf26 only in the
+update unit and the array (``rel25.rst``). Their overflow is the global route's before detailed routing.
+The layout and closing ECO rows are the flow's own extraction of ``make rel25`` and ``make rel25-eco``, with
+hold in shift; utilization in these rows is the block check's at placement. The first 2.5 sign-off left
+one mutant alive, which the bench's ``limits_tgt`` case of commit ebdfebe catches; the second, with
+``--record``, is the release's (30 of 30 mutants). ``rel25.png`` is the routed
+layout and ``rel25_spares.csv`` comes from ``make rel25-spares``.

@@ -1,6 +1,39 @@
 Releases
 ========
 
+Release 2.5
+-----------
+
+Release 2.5 mends the joint update of CTRL 0x3, which climbed back to about 45% errors from THR_GRAD about
+850 in 2.4, in a patch on 2.4's sources (``eco/rel25/``), and lays the block out anew with the grade's
+flow, closing ECO and slew stage (``flow/rel25.mk``, ``runs/rel25.rst``). It brings its sign-off
+configuration and record, the settings test's closed loop at THR_GRAD 1200, the model's loop study, the
+spare table, 2.5's hand-off targets, and CI with 2.5's bench and flow. ``make signoff``, ``make handoff``
+and ``make ci`` no longer build 2.4's layout, whose targets stay in ``flow/rel24.mk`` and run at commit
+e54a125.
+
+2.5's whole sign-off ran in the work tree with ``--record`` (SIGNOFF PASS, 28 checks, 30 of 30 mutants,
+sign-off of commit ebdfebe on the layout of commit eb0cf26), and ``make rel25-checks``, ``make rel25-loop``,
+``make rel25-faults-24`` and ``make rel25-routed-equivalence`` passed there. The first sign-off, of the
+first form of the mend (commit d92c988), passed but failed the block check of utilization, and the mend
+was moved into the update (``runs/rel25.rst``). No release run in a fresh clone (``make signoff`` with
+``SIGNOFF_FLAGS=--release``) has been made for 2.5, and its hand-off views were not built.
+
+Closed in 2.5
+~~~~~~~~~~~~~
+
+* With CTRL 0x3 the update takes from each total its coefficient's departure from the reset value times
+  D, between 4 and 8 times the sector's weight sum, for the equalizer as for the target, whose departure
+  replaces 2.4's energy term. Equalizer and target adapted together keep the error rate near its lowest in
+  the closed loops at THR_GRAD 300 to 2047, TGT_MAIN 38 to 64, 10 and 12 taps and four seeds, where 2.4
+  climbs to 47% at THR_GRAD 1200 (``make rel25-loop``, ``model/loop_study.py``). The bench's settings test
+  fails on 2.4's RTL (``make rel25-faults-24``).
+
+Open at release 2.5
+~~~~~~~~~~~~~~~~~~~
+
+The list in the README's "Closed and open" section.
+
 Release 2.4
 -----------
 
@@ -28,7 +61,9 @@ Closed in 2.4
   all 512 contexts and ch_ready waits for it (bench ``reset_h``).
 * A sector whose every step meets an update starts no update of its own (bench ``closed``).
 * With CTRL 0x3 the target gradient takes -4 g_i for each event, which bounds the target's energy, and the
-  closed loop holds 0 errors for 280 sectors where 2.3 climbs to 21.7% (``make rel24-loop``).
+  closed loop at THR_GRAD 600 holds 0 errors for 280 sectors where 2.3 climbs to 21.7% (``make
+  rel24-loop``). From THR_GRAD about 850 up the loop still climbs back on some channels, a fault that 2.5
+  mends (review row W5).
 
 Open at release 2.4
 ~~~~~~~~~~~~~~~~~~~

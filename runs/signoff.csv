@@ -107,6 +107,24 @@ dugong_tae_1125_rel24,setup_slack_ns,0.0002
 dugong_tae_1125_rel24,synth_cells,47021
 dugong_tae_1125_rel24,timed_endpoints,31499
 dugong_tae_1125_rel24,wire_length_um,345872
+dugong_tae_1125_rel25,bench_bits_per_cycle,2
+dugong_tae_1125_rel25,bench_busy_end_ns,9534.78
+dugong_tae_1125_rel25,bench_busy_start_ns,8184.45
+dugong_tae_1125_rel25,bench_idle_end_ns,15903.5
+dugong_tae_1125_rel25,bench_idle_start_ns,14021.5
+dugong_tae_1125_rel25,cell_area_um2,8212.36
+dugong_tae_1125_rel25,core_area_um2,19707.5
+dugong_tae_1125_rel25,die_area_um2,20965.3
+dugong_tae_1125_rel25,excepted_endpoints,358
+dugong_tae_1125_rel25,exceptions,12
+dugong_tae_1125_rel25,hold_slack_ns,0.001218
+dugong_tae_1125_rel25,max_delays_ns,0.889
+dugong_tae_1125_rel25,period_ns,0.889
+dugong_tae_1125_rel25,power_mw,106.074
+dugong_tae_1125_rel25,setup_slack_ns,0.008045
+dugong_tae_1125_rel25,synth_cells,46572
+dugong_tae_1125_rel25,timed_endpoints,31643
+dugong_tae_1125_rel25,wire_length_um,340312
 dugong_tae_eco1,bench_bits_per_cycle,2
 dugong_tae_eco1,bench_busy_end_ns,9534.78
 dugong_tae_eco1,bench_busy_start_ns,8184.45
